@@ -66,12 +66,28 @@ set_output_delay {*}$at_pclk -min 0 $apb_out
 # The chains carry nothing while scan_en is 0, so their ends have no budget in this mode. The scan flop's
 # SI check has no condition on SE and stays timed, so the ends are bounded like asynchronous pins.
 set_max_delay 940 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# unused in this mode, so there is no hold to check
-set_false_path -hold -from [get_ports {scan_in[*]}]
 # unused in this mode and bounded like an asynchronous pin
 set_max_delay 940 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# unused in this mode, so there is no hold to check
-set_false_path -hold -to [get_ports {scan_out[*]}]
+if {![info exists ::ilkb_test_free]} {
+  # unused in this mode, so there is no hold to check
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # unused in this mode, so there is no hold to check
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+} else {
+  # The flow times shift as well: each chain end gets the shift mode's minimum delay at its own clock, so that
+  # hold repair sees the short paths from scan_in to the first scan flop of a chain.
+  foreach {clock first last} {clk_a 0 19 clk_b 20 22 pclk 23 23} {
+    set chain_in {}
+    set chain_out {}
+    for {set index $first} {$index <= $last} {incr index} {
+      lappend chain_in [get_ports "scan_in\[$index\]"]
+      lappend chain_out [get_ports "scan_out\[$index\]"]
+    }
+    set at_clock [at_mean_arrival $clock]
+    set_input_delay {*}$at_clock -min 0 $chain_in
+    set_output_delay {*}$at_clock -min 0 $chain_out
+  }
+}
 
 # resets
 foreach reset {rst_a_n rst_b_n presetn} {

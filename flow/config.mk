@@ -65,7 +65,10 @@ export TNS_END_PERCENT    = 100
 # clock tree
 # LVT buffers, the largest at the roots. The wires are estimated on M5 in layer_rc.tcl and routed there.
 export ILKB_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+# Leaf clusters at most 20 um across: with the default 50 um, leaves of the gated read-data branch spanned
+# 47 um by 33 um, and their far clock pins saw 206 ps of slew at the typical corner in the first routed run.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+                                -sink_clustering_max_diameter 20 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_CTS_TCL            = $(ILKB_ROOT)/flow/cts_prepare.tcl
@@ -75,7 +78,12 @@ export POST_CTS_TCL           = $(ILKB_ROOT)/flow/post_cts.tcl
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(ILKB_ROOT)/flow/route_layers.tcl
 
-# detailed route and fill
+# detailed route, then the ECO on the extracted routed wires
+export POST_DETAIL_ROUTE_TCL  = $(ILKB_ROOT)/flow/post_route_eco.tcl
+export ILKB_ECO_SETUP_MARGIN  = 5
+export ILKB_ECO_HOLD_MARGIN   = 5
+
+# fill
 # Fill is plain filler in every row. Decap cells are left out, because cells added after routing can break
 # spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

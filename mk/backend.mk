@@ -30,14 +30,17 @@ check-clock-bad:
 	  > $(BUILD)/clock_bad.log 2>&1 && { echo "clock check passed a 100 ps insertion limit"; exit 1; }; \
 	grep "ilkb clock: FAIL clk_a insertion" $(BUILD)/clock_bad.log
 
-# every stage to GDS, then the sign-off command and the project's own checks
-# The checks run even when an earlier one fails, so one run lists every miss.
-SIGNOFF_CHECKS = check-floorplan check-clock four-state scan-shift vt-mix
+# every stage to GDS, then the sign-off command and the project's own checks on the final database
+# The checks run even when an earlier one fails, so one run lists every miss. SIGNOFF_RECORD=--record writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_CHECKS = check-floorplan check-clock check-clock-bad four-state scan-shift vt-mix own-checks-bad
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) --no-print-directory NUM_CORES=8 final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ilkb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/ilkb $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "=== $$check failed"; status=1; }; \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory STAGE=6_final $$check || { echo "=== $$check failed"; status=1; }; \
 	done; \
 	exit $$status

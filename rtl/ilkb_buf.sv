@@ -127,7 +127,9 @@ module ilkb_buf (
   // bank port registers
   logic [7:0]   port_enable;
   logic [7:0]   port_write;
-  logic [7:0]   port_address [8];
+  // packed, so that synthesis keeps one register name per bit and the netlist
+  // pairs with the RTL bit for bit
+  logic [7:0][7:0] port_address;
   logic [127:0] port_data;
   logic         port_data_clock;
 

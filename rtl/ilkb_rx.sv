@@ -279,7 +279,9 @@ module ilkb_rx #(parameter int NCH = 64, parameter int QW = 7) (
   // burst state and packing
 
   logic [1:0]    channel_state [NCH];
-  logic [QW-1:0] channel_queue [NCH];
+  // packed, so that synthesis keeps one register name per bit and the netlist
+  // pairs with the RTL bit for bit
+  logic [NCH-1:0][QW-1:0] channel_queue;
   logic [NCH-1:0] queue_open;
 
   logic          current_active;

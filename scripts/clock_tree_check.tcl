@@ -24,6 +24,10 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Extraction fills the database only; timing sees the wires once they are read back as SPEF.
+  set spef [file join $::env(RESULTS_DIR) clock_check_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set source "extracted"
 } else {
   estimate_parasitics -placement
