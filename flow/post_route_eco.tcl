@@ -30,7 +30,9 @@ ilkb_eco_extract 5_2_route_eco_before
 ilkb_eco_figures "routed, extracted"
 
 global_route -start_incremental
-repair_design -verbose
+# 5% slew margin: on the first routed run the ECO brought every pin within the limit on estimated wires, and
+# one came back 1 ps over it once its net was routed
+repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin $::env(ILKB_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ILKB_ECO_HOLD_MARGIN) -verbose
 ilkb_eco_figures "repaired, new wires estimated"
