@@ -70,6 +70,18 @@ has run.
      - 50,512
      - 20,177
      - r01_route.rst
+   * - e01
+     - e6ee18d
+     - 32
+     - run r01's routing again, with the ECO step
+     - +6.6
+     - 0
+     - +3.9 ps (flow's fast corner)
+     - 0
+     - 0
+     - 50,512
+     - not measured
+     - e01_route_eco.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session. The whole sign-off run on
