@@ -3,9 +3,9 @@
 # The repairs after global routing work on wire estimates. On the routed run the extracted wires left a few
 # setup, hold and slew misses (the sign-off run on the first routed database: setup -2.2 ps, hold -15.9 ps at
 # the bank address pins at the fast corner, 33 pins over the slew limit at the slow corner). Here the routed
-# wires are extracted, read back as parasitics, and the resizer repairs on them with a small margin. Only the
-# nets that the repair touched are routed again: the global router takes them incrementally and the detailed
-# router keeps every other wire. The figures before and after are printed with the prefix 'ilkb eco:'.
+# wires are extracted, read back as parasitics, and the resizer repairs on them with a small margin. The global
+# router takes the touched nets incrementally, and the detailed router then routes every signal net again.
+# The figures before and after are printed with the prefix 'ilkb eco:'.
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,10 +37,23 @@ repair_timing -setup -setup_margin $::env(ILKB_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ILKB_ECO_HOLD_MARGIN) -verbose
 ilkb_eco_figures "repaired, new wires estimated"
 
-# new cells into legal places, then only the touched nets are routed again
+# new cells into legal places, and new guides for the touched nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
+# The detailed router is run on every signal net again, from the updated guides. Routing only the touched nets
+# in the same session left the database short of the router's end patches: the whole sign-off run on commit
+# 418e8bd found 23,198 M2 minimum-area markers and 23,246 V1 enclosure errors in the GDS, where the router itself
+# reported no violation. A full detailed route from the guides makes the database the router's own result.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ilkb eco: wires of $destroyed signal nets destroyed; detailed routing again from the guides"
 detailed_route {*}$::all_args
 
 ilkb_eco_extract 5_2_route_eco_after
