@@ -81,8 +81,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(ILKB_ROOT)/flow/route_layers.tcl
 # detailed route, then the ECO on the extracted routed wires
 export POST_DETAIL_ROUTE_TCL  = $(ILKB_ROOT)/flow/post_route_eco.tcl
 export ILKB_ECO_SETUP_MARGIN  = 5
-# 10 ps of hold margin: with 5 ps the whole sign-off run on commit 418e8bd still missed hold at the fast corner
-# by 1.7 ps at two scan-in pins, and the detailed route after the repair moves wires again
+# 10 ps of hold margin: with 5 ps the whole sign-off run on commit b43ee78 still missed hold at the fast corner
+# by 1.7 ps at two scan-in pins
 export ILKB_ECO_HOLD_MARGIN   = 10
 
 # fill

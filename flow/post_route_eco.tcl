@@ -3,19 +3,33 @@
 # The repairs after global routing work on wire estimates. On the routed run the extracted wires left a few
 # setup, hold and slew misses (the sign-off run on the first routed database: setup -2.2 ps, hold -15.9 ps at
 # the bank address pins at the fast corner, 33 pins over the slew limit at the slow corner). Here the routed
-# wires are extracted, read back as parasitics, and the resizer repairs on them with a small margin. The global
-# router takes the touched nets incrementally, and the detailed router then routes every signal net again.
-# The figures before and after are printed with the prefix 'ilkb eco:'.
+# wires are extracted, read back as parasitics, and the resizer repairs on them with a small margin. Only the
+# nets that the repair touched are routed again: the global router takes them incrementally and the detailed
+# router keeps every other wire. The figures before and after are printed with the prefix 'ilkb eco:'.
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-define_process_corner -ext_model_index 0 X
 
+# Extraction runs in a session of its own on a written copy of the database. extract_parasitics re-encodes
+# the wires it measures (odb::orderWires) and drops the router's end patches: with it in this session, the whole
+# sign-off runs on commits b43ee78 and 263ab5a found about 23,000 M2 minimum-area markers and as many V1
+# enclosure errors in the GDS, where the router itself reported none. The copy is deleted once its SPEF is read.
 proc ilkb_eco_extract {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  # Extraction fills the database only; timing sees the wires once they are read back as SPEF.
+  set odb [file join $::env(RESULTS_DIR) $stem.odb]
   set spef [file join $::env(RESULTS_DIR) $stem.spef]
-  write_spef $spef
+  set script [file join $::env(RESULTS_DIR) $stem.tcl]
+  write_db $odb
+  set out [open $script w]
+  puts $out "read_db $odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  file delete -force $spef
+  set exe [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  exec $exe -no_init -no_splash -exit $script >& [file join $::env(LOG_DIR) $stem.log]
+  if {![file exists $spef]} { error "ilkb eco: no parasitics were written for $stem" }
+  file delete $odb
   read_spef $spef
 }
 
@@ -37,23 +51,10 @@ repair_timing -setup -setup_margin $::env(ILKB_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ILKB_ECO_HOLD_MARGIN) -verbose
 ilkb_eco_figures "repaired, new wires estimated"
 
-# new cells into legal places, and new guides for the touched nets
+# new cells into legal places, then only the touched nets are routed again
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
-# The detailed router is run on every signal net again, from the updated guides. Routing only the touched nets
-# in the same session left the database short of the router's end patches: the whole sign-off run on commit
-# 418e8bd found 23,198 M2 minimum-area markers and 23,246 V1 enclosure errors in the GDS, where the router itself
-# reported no violation. A full detailed route from the guides makes the database the router's own result.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ilkb eco: wires of $destroyed signal nets destroyed; detailed routing again from the guides"
 detailed_route {*}$::all_args
 
 ilkb_eco_extract 5_2_route_eco_after

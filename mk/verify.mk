@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/ilkb.toml
 SIGNOFF_JOBS  ?= 8
 PLACED_ODB     = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: bench mutants coverage function early model test-model ci picture
+.PHONY: picture-routed bench mutants coverage function early model test-model ci picture
 
 # testbench on the RTL, through the sign-off command
 bench:
@@ -46,3 +46,8 @@ PICTURE ?= runs/$(PICTURE_STAGE).png
 picture:
 	echo "read_db $(RESULTS)/$(PICTURE_STAGE).odb; write_def $(BUILD)/$(PICTURE_STAGE).def" | openroad -no_splash -exit
 	LAYOUT=$(BUILD)/$(PICTURE_STAGE).def PICTURE=$(PICTURE) klayout -zz -r scripts/layout_image.py
+
+# the routed block from its GDS, drawn on M3 to M5 so that the routing shows through the cells
+ROUTED_PICTURE ?= runs/routed.png
+picture-routed:
+	LAYOUT=$(RESULTS)/6_final.gds PICTURE=$(ROUTED_PICTURE) SHOW="30/0 40/0 50/0" klayout -zz -r scripts/layout_image.py
