@@ -82,8 +82,37 @@ has run.
      - 50,512
      - not measured
      - e01_route_eco.rst
+   * - r02
+     - 81570ea
+     - 32
+     - routed, ECO, filled (clean checkout)
+     - +6.3
+     - 0
+     - -1.7 ps at FF (sign-off)
+     - 0
+     - 34,499 (sign-off)
+     - 50,701
+     - 19,918
+     - s02_signoff.rst
+   * - r03
+     - 81570ea
+     - 32
+     - r02 routed again from global routing, every net routed again after the ECO
+     - -12.6
+     - -103.6
+     - +5.3 ps at FF (sign-off)
+     - 0
+     - 34,482 (sign-off)
+     - 50,701
+     - 19,950
+     - s03_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
-extracted routed database, one corner per session. The whole sign-off run on
-run r01's database is recorded in s01_signoff.rst. Design area counts the nine macros
+extracted routed database, one corner per session; runs r02 and later give
+sign-off's own slack and markers. The whole sign-off run on run r01's
+database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst and that on run r03 in s03_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
+
+``signoff.csv`` holds the main figures of run s03, written by the
+``signoff`` command under ``make signoff SIGNOFF_RECORD=--record``; a later
+whole run compares its figures with them.
