@@ -83,7 +83,10 @@ separate OpenROAD session, reads the SPEF back and deletes the copy, so the
 routing session never runs the extraction. The incremental route of the
 touched nets, which kept setup at +6.3 ps in run s02, is restored. The
 extraction step was run alone on run r03's database, and wrote the SPEF
-from the separate session; a whole run of commit 7358d2c is the next step
+from the separate session; given an extraction rules file that does not
+exist, the separate session crashed and the step stopped with an error
+("child killed: segmentation violation"), so a failed extraction stops the
+stage rather than leaving the timing on estimated wires; a whole run of commit 7358d2c is the next step
 and is not recorded here.
 
 Project's own checks on run r03: ``check-clock`` fails (clk_a insertion
