@@ -106,13 +106,25 @@ has run.
      - 50,701
      - 19,950
      - s03_signoff.rst
+   * - r04
+     - 81570ea
+     - 32
+     - r03 routed again from global routing, extraction in its own session
+     - -7.0
+     - -38.3
+     - +6.0 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 50,701
+     - 19,950
+     - s04_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give
 sign-off's own slack and markers. The whole sign-off run on run r01's
-database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst and that on run r03 in s03_signoff.rst. Design area counts the nine macros
+database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst that on run r03 in s03_signoff.rst and that on run r04 in s04_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
 
-``signoff.csv`` holds the main figures of run s03, written by the
+``signoff.csv`` holds the main figures of run s04, written by the
 ``signoff`` command under ``make signoff SIGNOFF_RECORD=--record``; a later
 whole run compares its figures with them.

@@ -95,4 +95,4 @@ typical and fast corners; the latest sinks are behind the clock gates of
 ``u_buf``'s hold registers); ``check-floorplan``, ``four-state``,
 ``scan-shift`` and ``vt-mix`` pass, and each check fails on its bad input.
 
-The picture ``r03_final.png`` is run r03's GDS drawn on M3 to M5.
+The layout picture of the README is that of run r04 (s04_signoff.rst).
