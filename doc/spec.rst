@@ -556,6 +556,13 @@ buffers. The SRAM clock pins are taken off the tree
 while it is built and joined to the register tree after it, so they are
 balanced with the flops that launch and capture their data.
 
+Below each clock gate the registers are grouped into leaf clusters of at most
+24 registers and 20 um, each on a leaf buffer at its centre, like the free
+registers' clusters. After the tree is built, late branches of the ``clk_a``
+tree are fed one level higher and early ones one level lower, never across a
+clock gate, and a root-level buffer whose load holds the latest branches back
+gets a twin beside it that takes half of its branches.
+
 Registers with an enable are clocked through the clock-gate wrapper, an
 integrated clock gate whose enable is the functional enable or the domain's
 reset and whose test enable is ``scan_en``. Every gate is an ICGx3, because

@@ -81,6 +81,19 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root
 export MIN_CLK_ROUTING_LAYER  = M5
 export ILKB_GATE_CELL         = ICGx3_ASAP7_75t_L
 export PRE_CTS_TCL            = $(ILKB_ROOT)/flow/cts_prepare.tcl
+# Registers under each clock gate grouped again into leaf clusters of at most 24 registers and 20 um, with up
+# to twice the gate's leaf buffers (flow/clock_leaves.tcl)
+export ILKB_CLOCK_LEAVES             = 24 20
+# Late branches of the clk_a tree move up a level until the latest sink at the slow corner (the flow's arrival,
+# with its 5% late derate and wires estimated from placement) is at most the target, and no branch that moves
+# has a sink below the floor after it (flow/clock_balance.tcl): root net, target and floor in ps, then the delay
+# that a move is taken to save, the rounds, how many branches a net may take in a round, and how many branches
+# move in a round.
+export ILKB_CLOCK_BALANCE            = clk_a_root 320 270
+export ILKB_CLOCK_BALANCE_GAIN       = 30
+export ILKB_CLOCK_BALANCE_ROUNDS     = 24
+export ILKB_CLOCK_BALANCE_MAX_ADDED  = 2
+export ILKB_CLOCK_BALANCE_MAX_MOVES  = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ILKB_ROOT)/flow/post_cts.tcl
 

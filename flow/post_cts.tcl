@@ -61,6 +61,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# leaf clusters under the clock gates drawn again (flow/clock_leaves.tcl); detailed_placement below legalises
+# the moved and added leaf buffers
+source $::env(ILKB_ROOT)/flow/clock_leaves.tcl
+ilkb_clock_leaves {*}$::env(ILKB_CLOCK_LEAVES)
+
+# clock buffers and the tree builder's dummy loads in LVT, as the Vt budget asks: in run f2's tree the builder
+# had left one SLVT repeater and 14 SLVT and RVT dummy loads
+proc clock_cells {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend found $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_cells [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+set swapped 0
+foreach port {clk_a clk_b pclk} {
+  foreach inst [clock_cells [[$block findBTerm $port] getNet]] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|SL)$} $master -> base vt]} continue
+    set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$lvt eq "NULL"} { error "post_cts.tcl: no LVT twin of $master" }
+    $inst swapMaster $lvt
+    incr swapped
+  }
+}
+puts "ilkb cts: $swapped clock buffers and dummy loads swapped to LVT"
+
 # trunk repeaters
 # The root buffer at each pin drives the wires to the tree's first buffers, up to 140 um east along the band.
 # One more large buffer halfway splits that wire. The parasitics are estimated again first, because the
@@ -85,6 +121,16 @@ foreach port {clk_a clk_b} {
     -buffer_name ${port}_trunk_buffer -net_name ${port}_trunk
   puts [format "ilkb cts: %s trunk repeater at (%.1f, %.1f)" $port $x $y]
 }
+detailed_placement
+
+# late branches fed a level higher (flow/clock_balance.tcl)
+source $::env(ILKB_ROOT)/flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+foreach {root_net target floor} $::env(ILKB_CLOCK_BALANCE) {
+  ilkb_clock_balance $root_net $target $floor $::env(ILKB_CLOCK_BALANCE_GAIN) $::env(ILKB_CLOCK_BALANCE_ROUNDS) \
+    $::env(ILKB_CLOCK_BALANCE_MAX_ADDED) $::env(ILKB_CLOCK_BALANCE_MAX_MOVES)
+}
+# legalises the twins of split root-level buffers
 detailed_placement
 
 # SRAM clocks back on the register tree

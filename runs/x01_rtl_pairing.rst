@@ -73,3 +73,19 @@ the full sign-off run proves the final netlist against the synthesised one in
 functional mode. The rtl check's note stands on both floorplan runs: 127 of
 27,739 compare points (``u_rx.word_share`` and others) rest on 20,000 random
 cycles rather than a proof.
+
+Retry at sign-off 1.6d
+----------------------
+
+The check was run again with the installed sign-off command, version 1.6d
+(``signoff run signoff/ilkb.toml --only rtl``), on run f2's final database
+(commit 4a285bb's build). It reads the same, in 521 s:
+
+::
+
+    OPEN  rtl          5 of 6 items passed, 521 s
+            fail registers: 4389 of 8680 registers' next states differ from the RTL: u_deq.mark[0], u_deq.mark[11], ...
+            note: 171 registers of the RTL have no partner: u_txfifo.write_ptr[3], ...
+            note: 149 registers of the final netlist have no partner: u_buf.select_stage1[0], ...
+
+The ``tool:`` rows stand.
