@@ -130,9 +130,14 @@ proc ilkb_clock_pick {net target floor gain} {
 proc ilkb_clock_split {net} {
   set block [ord::get_db_block]
   set driver [ilkb_clock_driver $net]
-  set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_twin"]
+  set name [$driver getName]_twin
+  set index 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name [$driver getName]_twin[incr index]
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  set twin_net [odb::dbNet_create $block ${name}_net]
   $twin_net setSigType CLOCK
   [$twin findITerm Y] connect $twin_net
   lassign [$driver getLocation] x y

@@ -66,8 +66,9 @@ foreach inst [$block getInsts] {
 source $::env(ILKB_ROOT)/flow/clock_leaves.tcl
 ilkb_clock_leaves {*}$::env(ILKB_CLOCK_LEAVES)
 
-# clock buffers and the tree builder's dummy loads in LVT, as the Vt budget asks: in run f2's tree the builder
-# had left one SLVT repeater and 14 SLVT and RVT dummy loads
+# the tree builder's dummy loads in LVT, as the Vt budget asks of the clock network. Its repeaters keep the Vt
+# that it chose: on the tree of trial x5 (record c03) the SLVT BUFx12f repeater on the latest path made that sink
+# 11 ps later in LVT, 15 ps as an LVT BUFx16f and 22 ps as an LVT BUFx24.
 proc clock_cells {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -85,17 +86,22 @@ proc clock_cells {net} {
   return $found
 }
 set swapped 0
+set kept {}
 foreach port {clk_a clk_b pclk} {
   foreach inst [clock_cells [[$block findBTerm $port] getNet]] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(R|SL)$} $master -> base vt]} continue
+    if {![string match clkload* [$inst getName]]} {
+      lappend kept "[$inst getName] ($master)"
+      continue
+    }
     set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
     if {$lvt eq "NULL"} { error "post_cts.tcl: no LVT twin of $master" }
     $inst swapMaster $lvt
     incr swapped
   }
 }
-puts "ilkb cts: $swapped clock buffers and dummy loads swapped to LVT"
+puts "ilkb cts: $swapped dummy loads swapped to LVT; clock buffers not in LVT: [llength $kept] [join $kept {, }]"
 
 # trunk repeaters
 # The root buffer at each pin drives the wires to the tree's first buffers, up to 140 um east along the band.
@@ -222,6 +228,14 @@ foreach entry $::ilkb_sram_clocks {
   incr index
 }
 global_connect
+detailed_placement
+
+# The balancing again, now with the SRAM clock pins on the tree and every move open once more: on the tree of
+# trial x4, a second pass took the latest clk_a sink from 350.3 to 337.7 ps (record c03).
+foreach {root_net target floor} $::env(ILKB_CLOCK_BALANCE) {
+  ilkb_clock_balance $root_net $target $floor $::env(ILKB_CLOCK_BALANCE_GAIN) $::env(ILKB_CLOCK_BALANCE_ROUNDS) \
+    $::env(ILKB_CLOCK_BALANCE_MAX_ADDED) $::env(ILKB_CLOCK_BALANCE_MAX_MOVES)
+}
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
