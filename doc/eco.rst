@@ -75,3 +75,16 @@ capacitance, and the ``rtl`` check's pairing fault with stitched chains. They
 stand in the pending list. Not run: a second ECO round with buffers, a
 rebuild of the clock tree, and the kit update's effect on the SRAMs, whose
 views are unchanged.
+
+Run k03
+-------
+
+The table above is run k02's, on run f2's frozen build. Run k03, the ECO
+inside run f5's ``make signoff`` (commit 5969086, record s07), swapped 33
+cells, one of them by the slew step (``_52433_`` to SLVT), left no banned
+instance, and read at the updated rules: setup at SS +8.2 ps, hold at FF
++1.2 ps, clock slew at TT 32.3 ps, worst signal slew 314.7 ps at SS, and
+``clk_a`` 356.8 / 93.8 ps at SS, 284.8 / 76.2 at TT, 244.8 / 68.0 at FF;
+``clk_b`` 227.2 / 75.9 ps at SS. Frozen placement and clock tree and
+equivalence with the frozen netlist pass. Added, removed and moved instances
+were not counted for run k03.

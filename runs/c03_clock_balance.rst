@@ -104,16 +104,55 @@ parasitics.
      - 350.3 / 79.8
      - 289.2 / 78.4
      - 0 (28.9 ps)
+   * - x5
+     - as x4, with 24 rounds (commit bbf6346 less the Vt swap)
+     - 350.3 / 79.0
+     - 289.2 / 75.2
+     - not measured
+   * - f4 (commit bbf6346)
+     - as x5, and every clock buffer swapped to LVT before the balancing
+     - 361.2 / 90.0
+     - 296.3 / 82.2
+     - not measured
 
-Two further steps were tried on x4's tree database in a session of their own.
-Running the balancing a second time split the root-level twin net again and
-took the latest sink from 350.3 ps to 337.7 ps (earliest 263.0 ps). Sizing
-the buffers on the latest path up to ``BUFx24`` made the latest sink later at
-every try (the larger input pin loads the net above), so it is not in the
-flow. Moving early branches down a level took the earliest sink from 263.0 to
-266.6 ps without moving the latest, and is in the flow. The leaf clusters cost
-x2 about 7 ps of insertion against x1 (the added leaf buffers load the nets
-above them), which the split recovers.
+Trial x3 (x2 with one-at-a-time moves, no split) stopped at the same
+plateau as x2 in the balancing's own figure and was not measured further.
+Trial x5 went on through global routing: no overflow (19.87% of the
+routing resources), setup met and 1,004 hold buffers, against 1,005 in run
+f2.
 
-Routed figures of the flow with both steps are in the run record of the
-release run.
+Further steps tried in sessions of their own:
+
+- A second balancing pass on x4's tree database split the root-level twin net
+  again and took the latest sink from 350.3 ps to 337.7 ps (earliest 263.0 ps).
+  On x5's tree database, a second pass took 350.3 / 79.0 ps to 340.7 / 71.1 ps,
+  splitting the twin net and the register tree's root net. The flow runs this
+  pass after the SRAM clock pins join the tree (commit 5969086).
+- Sizing the buffers on the latest path up to ``BUFx24`` made the latest sink
+  later at every try on x4's tree (the larger input pin loads the net above);
+  it is not in the flow.
+- Moving early branches down a level took the earliest sink of x4's tree from
+  263.0 to 266.6 ps without moving the latest; it is in the flow.
+- The Vt budget asks for LVT clock buffers. The tree builder's repeater
+  ``wire8227``, a ``BUFx12f`` in SLVT on the latest path (50 um of wire in,
+  27 um out), read on x5's tree: SLVT 350.3 ps latest, LVT ``BUFx12f``
+  361.2 ps, LVT ``BUFx16f`` 364.9 ps, LVT ``BUFx24`` 372.7 ps. Run f4 had
+  swapped it with the other clock buffers and missed at the tree stage. The
+  flow now swaps only the dummy loads and lists the repeaters that are not LVT
+  in the tree stage's log; they stand as an open item against the Vt budget.
+
+The leaf clusters cost x2 about 7 ps of insertion against x1 (the added leaf
+buffers load the nets above them), which the split recovers.
+
+Routed result
+-------------
+
+Run f5 (commit 5969086, record s07) built the tree with these steps from a
+fresh checkout. At the tree stage ``make check-clock`` read 333.9 / 69.3 ps at
+SS. On the routed database it reads 347.1 / 91.2 ps at SS (run f2: 385.3 /
+105.9), 277.3 / 74.0 at TT and 238.3 / 65.9 at FF, and sign-off's clock slew
+at TT is 31.4 ps with no pin over 60 ps (run s06: 81.4 ps at 50 pins).
+Insertion now meets 350 ps; skew at SS still misses 80 ps, because the routed
+wires move the u_qtab row branches later and the earliest branches earlier
+than the placement estimate that the balancing judges. Balancing on the
+routed wires, or on global-route parasitics, was not tried.

@@ -214,6 +214,42 @@ has run.
      - 50,252
      - 20,068 (flow final report)
      - k02_kit_eco.rst
+   * - c03
+     - 81570ea
+     - 32
+     - tree stage of trials x1 to x5 and run f4 from run f1's placement (scratch builds): gated leaf clusters and balancing; x5 on to global route
+     - +1.0 (x5, global route)
+     - 0
+     - met with 10 ps margin (flow, x5)
+     - 0 (x5)
+     - not run
+     - 50,252
+     - not measured
+     - c03_clock_balance.rst
+   * - f5
+     - 81570ea
+     - 32
+     - make signoff from a fresh checkout of commit 5969086: gated leaf clusters, balanced clk_a tree, both sign-off runs, own checks, views
+     - +2.2
+     - 0
+     - +2.9 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 50,252
+     - not measured
+     - s07_signoff.rst
+   * - k03
+     - 81570ea
+     - 32
+     - kit-update ECO on run f5's database inside the same make signoff, 33 Vt swaps (one by the slew step), no routing
+     - +8.2 (updated rules)
+     - 0
+     - +1.2 ps at FF (sign-off)
+     - not run
+     - 0 (sign-off)
+     - 50,252
+     - not measured
+     - s07_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give
@@ -221,7 +257,9 @@ sign-off's own slack and markers. The whole sign-off run on run r01's
 database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst that on run r03 in s03_signoff.rst and that on run r04 in s04_signoff.rst and that on run r05 in s05_signoff.rst, and that on run f2 in s06_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
 
-``signoff.csv`` holds the main figures of run s06 (rows ``ilkb``) and of the
-ECO build's sign-off run in run f2 (rows ``ilkb_eco``), written by the
+``signoff.csv`` holds the main figures of run s07 (rows ``ilkb``) and of the
+ECO build's sign-off run in run f5 (rows ``ilkb_eco``), written by the
 ``signoff`` command under ``make signoff SIGNOFF_RECORD=--record`` on commit
-1163862; a later whole run compares its figures with them.
+5969086 in a fresh checkout; a later whole run compares its figures with them.
+Run f3 (a fresh checkout of commit a4ff97b) reproduced run f2's netlists byte
+for byte and was stopped before its sign-off runs (record s07).

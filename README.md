@@ -9,62 +9,59 @@ an FPGA, in bursts of at most 128 bytes. Registers are on APB at 100 MHz.
 The tables hold 32 channels (`NCH`), chosen from the first synthesis to bring
 the block nearest its planned 50,000 cells.
 
-![routed layout](runs/f2_final.png)
+![routed layout](runs/f5_final.png)
 
-The picture is the routed block of run f2 (`make signoff` on commit
-1163862), drawn from its GDS on M3 to M5 by `make picture-routed`: the eight
-banks along the north edge in back-to-back pairs with their channels, the
-link memory on the south edge, and the logic filling the band under the
-banks and both ends.
+The picture is the routed block of run f5 (`make signoff` from a fresh
+checkout of commit 5969086), drawn from its GDS on M3 to M5 by
+`make picture-routed`: the eight banks along the north edge in back-to-back
+pairs with their channels, the link memory on the south edge, and the logic
+filling the band under the banks and both ends.
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. **Neither build is
-signed off.** Both come from run f2, `make signoff SIGNOFF_RECORD=--record`
-on commit 1163862, in a clone that had built synthesis through the clock
-tree in run f1 (commit 5ae233b) from the same inputs (record s06). Commits
-after 1163862 change only the records, the pending list and the documents.
+signed off.** Both come from run f5, `make signoff SIGNOFF_RECORD=--record`
+in a fresh clone of commit 5969086 with an empty build folder (record s07).
+Commits after 5969086 change only the records, the pending list, the layout
+picture and the documents.
 
-The frozen build (run f2, sign-off run s06) ends in `SIGNOFF OPEN` with 26
-checks passed. Its open items are the `rtl` check's register pairing, which
-breaks once the scan chains are stitched and is listed as a fault of the
-sign-off command with a stand-in (record x01), and clock slew at TT. The
-project's own clock check also misses the `clk_a` insertion delay and skew.
-The kit-update ECO build (run k02) ends in `SIGNOFF FAIL` with 26 checks
-passed, only because its pending row for signal slew at SS had nothing left
-to cover. That row is now removed, which leaves the ECO build with the same
-two open items as the frozen build, no banned instance, setup and hold met at
-the updated capacitance, and frozen placement and equivalence with the
-frozen netlist proved. Every open item stands in `signoff/pending` with its
-figure and cause. The RTL is frozen at commit 81570ea.
+Sign-off of the frozen build (run s07) and of the kit-update ECO build
+(run k03) each read `SIGNOFF FAIL` for one reason: clock slew at TT now
+passes (31.4 and 32.3 ps, no pin over 60 ps), so its pending rows had nothing
+left to cover. Those rows are removed; `signoff run --only clocks` with the
+new list then reads as given under "Test command". What stays open in both
+builds is the `rtl` check's register pairing, a fault of the sign-off command
+with a stand-in (record x01, retried at sign-off 1.6d), and the project's own
+clock check: `clk_a` skew at SS in both builds and `clk_a` insertion at SS in
+the ECO build. Every open item stands in `signoff/pending` with its figure
+and cause. The RTL is frozen at commit 81570ea.
 
-| Target | Limit | Frozen build (runs f2, s06) | ECO build (run k02) |
+| Target | Limit | Frozen build (runs f5, s07) | ECO build (run k03) |
 |---|---|---|---|
-| setup at SS, functional mode (sign-off) | 0 | +6.0 ps (`clk_a`), +138.9 ps (`clk_b`) | +5.4 ps (`clk_a`), +121.9 ps (`clk_b`) |
-| hold, both modes, every corner (sign-off) | 0 | +4.5 ps at FF (`clk_a`), +6.9 ps (`clk_b`) | +3.2 ps at FF (`clk_a`), +7.1 ps (`clk_b`) |
-| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 294.7 ps at SS) | no miss (worst 318.8 ps at SS) |
-| clock slew at TT | 60 ps | 81.4 ps at 50 pins (**miss**) | 87.2 ps at 59 pins (**miss**) |
-| `clk_a` insertion and skew | 350 ps and 80 ps (aim 320 and 70 before the kit update) | 385.3 / 105.9 ps at SS, 303.4 / 88.5 at TT, 256.8 / 78.3 at FF (**miss**) | 396.2 / 111.5 ps at SS, 312.2 / 93.2 at TT, 264.5 / 82.6 at FF (**miss**) |
-| `clk_b` insertion and skew | as above | 222.3 / 71.0 ps at SS (passes 350 / 80, misses the 70 ps aim) | 223.9 / 71.4 ps at SS |
+| setup at SS, functional mode (sign-off) | 0 | +2.2 ps (`clk_a`) | +8.2 ps (`clk_a`) |
+| hold, both modes, every corner (sign-off) | 0 | +2.9 ps at FF | +1.2 ps at FF |
+| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 310.4 ps at SS) | no miss (worst 314.7 ps at SS) |
+| clock slew at TT | 60 ps | 31.4 ps, no pin over | 32.3 ps, no pin over |
+| `clk_a` insertion and skew | 350 ps and 80 ps (aim 320 and 70 before the kit update) | 347.1 / 91.2 ps at SS (**skew miss**), 277.3 / 74.0 at TT, 238.3 / 65.9 at FF | 356.8 / 93.8 ps at SS (**miss**), 284.8 / 76.2 at TT, 244.8 / 68.0 at FF |
+| `clk_b` insertion and skew | as above | 225.3 / 75.2 ps at SS (passes 350 / 80, misses the 70 ps aim) | 227.2 / 75.9 ps at SS |
 | routing rules, GDS DRC, LVS | no marker, match | none, match | none, match |
 | equivalence, gate-level simulation, crossings, structure | pass | pass | pass (equivalence against the frozen netlist) |
-| netlist against the RTL (`rtl` check) | every register paired | 4,389 of 8,680 registers differ once the chains are stitched (tool fault, record x01); stand-in `make rtl-floorplan` passes 7 of 7, and equivalence passes | the same 4,389 of 8,680 (tool fault), equivalence with the frozen netlist passes |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | not applicable | unchanged (0 cells added, removed or moved, 30 resized, 0 nets routed again) |
+| netlist against the RTL (`rtl` check) | every register paired | 4,389 of 8,680 registers differ once the chains are stitched (tool fault, record x01); stand-in `make rtl-floorplan` passes 7 of 7, and equivalence passes | the same (tool fault), equivalence with the frozen netlist passes |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | not applicable | unchanged (`frozen` 6 of 6) |
 | banned instances after the kit update | 0 | 0 | 0 |
-| cells at synthesis | about 50,000 planned, 100,000 ceiling | 50,252 standard cells and 9 macros | same netlist, 30 cells swapped to SLVT |
+| cells at synthesis | about 50,000 planned, 100,000 ceiling | 50,252 standard cells and 9 macros | same netlist, 33 cells swapped |
 | die and utilisation at the floorplan | 37,950 to 38,110 um2, 52% within a point | 38,029 um2 (246.67 x 154.17 um), 51.9% | same outline |
-| SLVT share of cells | at most 25% | 6.4%, no SLVT flop, latch or clock gate | 6.4%, no SLVT flop, latch or clock gate |
-| scan chains | 24, each within one domain | 24 (20 `clk_a`, 3 `clk_b`, 1 `pclk`), 8,770 flops, all shift | 24, all shift |
+| SLVT share of cells | at most 25% | 5.9%, no SLVT flop, latch or clock gate | 6.0%, no SLVT flop, latch or clock gate |
+| scan chains | 24, each within one domain | 24, 8,770 flops, all shift | 24, all shift |
 | four-state after reset, RTL and final netlist | no unknown output | pass on both | pass on the final netlist |
-| static IR drop | 3% per rail | 1.80% | 1.90% |
+| static IR drop | 3% per rail | 1.88% | 1.95% |
 | transmit payload, lost bursts (workload run) | at least 62.0 Gb/s, 0 | 63.62 Gb/s, 0 | same RTL |
-| mutants caught, coverage of lines and branches | 26 of 30 and 14 of 20, 90% | 28 of 30 and 18 of 20 (run s06; record m01), 99.9% and 99.3% | same RTL |
+| mutants caught, coverage of lines and branches | 26 of 30 and 14 of 20, 90% | pass (survivors 10, 29, 106, 109; record m01), coverage pass | same RTL |
 
-Figures of the frozen build are from run f2, its sign-off run s06 and the
-own checks of `make signoff`; those of the ECO build from run k02, the ECO
-build's sign-off run and `make eco-checks` in the same `make signoff`.
-Slack at SS and FF rests in part on the SRAMs' typical-only timing view and
-is an estimate there (see the integration notes).
+Figures of both builds are from run f5: its sign-off runs s07 and k03, and
+the own checks of the same `make signoff`. Slack at SS and FF rests in part
+on the SRAMs' typical-only timing view and is an estimate there (see the
+integration notes).
 
 ## RTL freeze
 
@@ -92,31 +89,31 @@ setup and for slew) and its sign-off configuration, the ECO note,
 every own check and both sets of views, and CI with the function checks
 beside the flow.
 
+Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
+`clk_a` insertion delay of the frozen build at every corner, a fresh-checkout
+`make signoff` of the release flow, and the ECO's slew step inside `make eco`
+(one driver swapped in run k03).
+
 Open:
 
-- `rtl` register pairing: a fault of the sign-off command. The check fails
-  once a register's output feeds another register's `SI` pin, although
-  `scan_en` is held at 0, and passes on the same database with the `SI` pins
-  open or tied to a port (record x01). `make rtl-floorplan` and equivalence
-  stand in.
-- clock slew at TT: 81.4 ps at 50 pins after the leaf nets moved to the clock
-  layers (record c02); the worst leaf nets under `u_buf`'s hold gate are
-  about 100 um long.
-- `clk_a` insertion delay and skew: the gated branch under `u_buf`'s hold
-  gate is three buffer levels deeper than the free tree (records c01 and
-  s06); four tree variants and the leaf nets' move to the clock layers have
-  missed.
-- in the ECO build, the same clock items at 10% more wire capacitance
-  (clock slew 87.2 ps at 59 pins, `clk_a` 396.2 / 111.5 ps at SS) and the
-  same `rtl` pairing fault. Its worst signal slew is 318.8 ps at SS, inside
-  the 320 ps limit by 1.2 ps.
-- run f2 took synthesis through the clock tree from run f1 in the same
-  clone, whose inputs were the same; `make signoff` on a fresh checkout of
-  the release commit has not been run.
-- the ECO's slew step (a slew-miss driver swapped to SLVT) had no pin to
-  repair in run k02, and was tried only in a session on run k01's database.
+- `rtl` register pairing: a fault of the sign-off command (record x01, the
+  same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
+  in.
+- `clk_a` skew at SS: 91.2 ps (frozen) and 93.8 ps (ECO) against 80 ps, and
+  ECO insertion 356.8 ps against 350 ps. The tree stage estimated 333.9 /
+  69.3 ps; the balancing judges placement-estimated wires, and routing moves
+  the u_qtab row branches later and the earliest branches earlier (record
+  c03). Balancing on routed or global-route parasitics was not tried.
+- the tree builder's repeater `wire8227` stays in SLVT, against the Vt
+  budget's LVT clock buffers: in LVT it made the latest sink 11 ps later
+  (record c03). The Vt mix script counts SLVT sequential cells, not clock
+  buffers.
+- the ECO build's worst signal slew is 314.7 ps at SS, inside the 320 ps
+  limit by 5.3 ps; the frozen build's hold at FF is +2.9 ps.
 - mutants 10, 29, 106 and 109 survive; record m01 argues each equivalent,
   without a proof.
+- run f4 (commit bbf6346) stopped in detailed routing; the cause was not
+  looked into once run f5 had replaced it.
 
 The pending list gives each open item's figure and cause.
 
