@@ -7,7 +7,7 @@ severity, the fix now in the specification, and the run that covers it.
 Runs are the testbench's runs (``test=NAME``), the Murphi models (``make
 model``) and the flow's own checks. Findings R1 to R13 came from the first
 review of the plan, and S1 to S5 from a second review of the plan and the
-requirements. Every testbench run named below passed in the sign-off run s06
+requirements. Every testbench run named below passed in the sign-off runs s06 and s07
 (bench, 17 of 17 items) and passes in CI, and the Murphi models were last run
 with ``make model`` outside CI.
 
@@ -84,7 +84,7 @@ with ``make model`` outside CI.
      - About 2,400 ``clk_a`` flops sit 320 um from the ``clk_a`` pin. At the platform's default clock-wire resistance the trunk takes 217 ps and the leaves 130 ps more, at the 350 ps cap.
      - medium
      - Clock wires on M5 and above, a large-buffer trunk along the band, the FIFO storage and read select short of the east edge, and a frozen aim of 320 ps.
-     - ``make check-clock`` on the routed database at every corner, with the latency budget of the latest sink (run f2: 385.3 ps and 105.9 ps for ``clk_a`` at the slow corner, over the 350 ps and 80 ps limits, see the pending list)
+     - ``make check-clock`` on the routed database at every corner, with the latency budget of the latest sink (run f5: 347.1 ps and 91.2 ps for ``clk_a`` at the slow corner, skew over the 80 ps limit, see the pending list; run f2 read 385.3 ps and 105.9 ps)
    * - S1
      - Packets are open on channels 3, 5 and 7. A control word ends a burst on 3 and opens a burst on 5, and one bit error turns its channel field into 7. The CRC24 failure marks only channel 3, the burst lands in 7's packet, and its own CRC24 passes.
      - high

@@ -75,6 +75,8 @@ check reads ``clk_a`` 356.8 / 93.8 ps at SS (miss), 284.8 / 76.2 at TT and
 After the run
 -------------
 
-Both slew rows are removed from the pending list. ``signoff run ... --only
-clocks`` on both builds with the new list is recorded in the README. The
+Both slew rows are removed from the pending list. With the new list,
+``signoff run signoff/ilkb.toml --only clocks`` and the same for
+``ilkb_eco.toml`` on run f5's databases read ``PASS clocks 22 of 22 items
+passed`` (412 s and 403 s). The whole sign-off runs were not repeated. The
 own clock check's rows now carry run f5's figures.

@@ -28,8 +28,10 @@ picture and the documents.
 Sign-off of the frozen build (run s07) and of the kit-update ECO build
 (run k03) each read `SIGNOFF FAIL` for one reason: clock slew at TT now
 passes (31.4 and 32.3 ps, no pin over 60 ps), so its pending rows had nothing
-left to cover. Those rows are removed; `signoff run --only clocks` with the
-new list then reads as given under "Test command". What stays open in both
+left to cover. Those rows are removed; `signoff run --only clocks` on run f5's
+databases with the new list then passes 22 of 22 items on both builds, so
+each build's sign-off would read `SIGNOFF OPEN` with only the `rtl` item
+open (the whole run was not repeated). What stays open in both
 builds is the `rtl` check's register pairing, a fault of the sign-off command
 with a stand-in (record x01, retried at sign-off 1.6d), and the project's own
 clock check: `clk_a` skew at SS in both builds and `clk_a` insertion at SS in
