@@ -152,7 +152,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it.
 
 ## Documents
 
