@@ -26,8 +26,9 @@ own-checks-bad:
 	python3 scripts/scan_shift.py --odb $(CHECK_ODB) --chains $(RESULTS)/scan_chains.txt --swap-si 5:10:20 \
 	  --out $(CHECKS_OUT)/bad/scan_shift > $(CHECKS_OUT)/bad/scan_shift.log 2>&1 && { echo "scan-shift passed a broken chain"; exit 1; }; \
 	  grep "MISS chain 5 " $(CHECKS_OUT)/bad/scan_shift.log && grep "1 of 24 chains failed" $(CHECKS_OUT)/bad/scan_shift.log
-	python3 scripts/vt_mix.py $(OWN_BAD)/vt_mix_bad.v > $(CHECKS_OUT)/bad/vt_mix.log 2>&1 \
-	  && { echo "vt-mix passed a netlist of SLVT flops and banned cells"; exit 1; }; \
-	  for miss in "SLVT is 50.0%" "SLVT sequential DFFHQNx1" "SLVT sequential ICGx1" "banned AOI33xp33" "banned OAI333xp33"; do \
+	python3 scripts/vt_mix.py $(OWN_BAD)/vt_mix_bad.v --clocks clock > $(CHECKS_OUT)/bad/vt_mix.log 2>&1 \
+	  && { echo "vt-mix passed a netlist of SLVT flops, clock cells and banned cells"; exit 1; }; \
+	  for miss in "SLVT is 42.9%" "SLVT sequential DFFHQNx1" "SLVT sequential ICGx1" "banned AOI33xp33" "banned OAI333xp33" \
+	    "clock gate gate is ICGx1_ASAP7_75t_SL, not LVT" "100.0% of clock buffers are outside LVT"; do \
 	    grep "MISS.*$$miss" $(CHECKS_OUT)/bad/vt_mix.log || exit 1; \
 	  done

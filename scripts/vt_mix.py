@@ -18,6 +18,8 @@ parser = argparse.ArgumentParser(description="cell count by threshold voltage fl
 parser.add_argument("design", help="database (.odb, run under openroad -python) or netlist (.v)")
 parser.add_argument("--slvt-limit", type=float, default=25.0, help="percent of counted cells")
 parser.add_argument("--banned", help="do-not-use list of the kit update, one cell a line")
+parser.add_argument("--clocks", nargs="+", default=["clk_a", "clk_b", "pclk"], help="clock ports whose trees are checked")
+parser.add_argument("--clock-vt-limit", type=float, default=25.0, help="percent of clock buffers outside LVT")
 args = parser.parse_args()
 
 design = (root / args.design).resolve()
@@ -33,11 +35,22 @@ if design.suffix == ".odb":
         sys.exit(1)
     database = odb.dbDatabase.create()
     odb.read_db(database, str(design))
-    masters = [inst.getMaster().getName() for inst in database.getChip().getBlock().getInsts()]
+    block = database.getChip().getBlock()
+    instances = {}
+    for inst in block.getInsts():
+        pins = {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet()}
+        instances[inst.getName()] = (inst.getMaster().getName(), pins)
+    ports = {bterm.getName(): bterm.getNet().getName() for bterm in block.getBTerms() if bterm.getNet()}
 else:
     text = design.read_text()
-    masters = [cell for cell in re.findall(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(?:\\\S+|[A-Za-z_]\w*)[ \t]*\(", text, re.M)
-               if cell not in KEYWORDS]
+    instances = {}
+    for cell, name, body in re.findall(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_]\w*)[ \t]*\((.*?)\);", text, re.M | re.S):
+        if cell in KEYWORDS:
+            continue
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)", body))
+        instances[name] = (cell, pins)
+    ports = {port: port for port in re.findall(r"^[ \t]*input[ \t]+(?:\[[^]]*\][ \t]*)?(\w+)", text, re.M)}
+masters = [master for master, _ in instances.values()]
 
 excluded = Counter()
 flavours = Counter()
@@ -94,6 +107,51 @@ if args.banned:
     print(f"vt-mix: instances of the {len(listed)} cells on {args.banned}: {sum(found.values())}")
     for master, count in sorted(found.items()):
         misses.append(f"{count} listed {master}")
+
+# clock trees
+# Gates stay LVT. A clock buffer may leave LVT where the tree builder or the routed clock balancing picks another
+# Vt, and at most the limit's share of them does.
+CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+loads = {}
+for name, (master, pins) in instances.items():
+    for pin, net in pins.items():
+        if CLOCK_BUFFER.match(master) and pin == "A" or CLOCK_GATE.match(master) and pin == "CLK":
+            loads.setdefault(net, []).append(name)
+clock_buffers = Counter()
+clock_gates = Counter()
+for clock in args.clocks:
+    if clock not in ports:
+        misses.append(f"no clock port {clock}")
+        continue
+    nets = [ports[clock]]
+    seen = set()
+    while nets:
+        for name in loads.get(nets.pop(), []):
+            if name in seen:
+                continue
+            seen.add(name)
+            master, pins = instances[name]
+            flavour = master.rsplit("_ASAP7_75t_", 1)[-1]
+            if CLOCK_GATE.match(master):
+                clock_gates[flavour] += 1
+                if flavour != "L":
+                    misses.append(f"clock gate {name} is {master}, not LVT")
+                output = pins.get("GCLK")
+            else:
+                clock_buffers[flavour] += 1
+                output = pins.get("Y")
+            if output:
+                nets.append(output)
+buffers = sum(clock_buffers.values())
+outside = buffers - clock_buffers["L"]
+share = 100.0 * outside / buffers if buffers else 0.0
+print(f"vt-mix: clock trees of {', '.join(args.clocks)}: {sum(clock_gates.values())} gates, {buffers} buffers "
+      f"({clock_buffers['L']} LVT, {clock_buffers['R']} RVT, {clock_buffers['SL']} SLVT, {share:.1f}% outside LVT)")
+if buffers == 0:
+    misses.append("no clock buffer found")
+if share > args.clock_vt_limit:
+    misses.append(f"{share:.1f}% of clock buffers are outside LVT, limit {args.clock_vt_limit:g}%")
 
 for text in misses:
     print(f"vt-mix: MISS {text}")

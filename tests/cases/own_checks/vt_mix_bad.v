@@ -5,13 +5,16 @@ module vt_mix_bad (clock, enable, a, b, c, y);
  input b;
  input c;
  output y;
+ wire clock_root;
  wire gated;
  wire q;
  wire n1;
  wire n2;
  wire n3;
 
- ICGx1_ASAP7_75t_SL gate (.CLK(clock),
+ BUFx2_ASAP7_75t_R clock_buffer (.A(clock),
+    .Y(clock_root));
+ ICGx1_ASAP7_75t_SL gate (.CLK(clock_root),
     .ENA(enable),
     .SE(1'b0),
     .GCLK(gated));
