@@ -1,4 +1,4 @@
-.PHONY: grt route final gds signoff check-clock check-clock-bad
+.PHONY: grt route final gds signoff check-clock check-clock-bad clock-compare clock-nets
 
 # flow stages after the clock tree (cts is in the Makefile)
 grt:
@@ -13,16 +13,29 @@ final:
 gds:
 	$(ORFS) gds
 
-# insertion delay and skew on a routed database, one session a corner
+# insertion delay and skew on a routed database, one session a corner, with every sink's arrival written for
+# scripts/clock_compare.py
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_LIMITS = ILKB_MAX_INSERTION=350 ILKB_MAX_SKEW=80
+CLOCK_SINKS = $(BUILD)/clock_sinks/$(basename $(notdir $(CLOCK_ODB)))
 check-clock:
+	mkdir -p $(dir $(CLOCK_SINKS))
 	status=0; \
 	for corner in slow typical fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/scripts/clock_tree_check.tcl RUN_LOG_NAME_STEM=clock_$$corner \
-	    CORNERS=$$corner ILKB_CLOCK_ODB=$(CLOCK_ODB) $(CLOCK_LIMITS) || status=1; \
+	    CORNERS=$$corner ILKB_CLOCK_ODB=$(CLOCK_ODB) ILKB_CLOCK_SINKS=$(CLOCK_SINKS)_$$corner.csv $(CLOCK_LIMITS) || status=1; \
 	done; \
 	exit $$status
+
+# arrivals at the slow corner at the tree stage against the routed block (make check-clock on each first), and
+# the routed nets of named leaf branches against their placement estimate
+clock-compare:
+	python3 scripts/clock_compare.py $(BUILD)/clock_sinks/4_cts_slow.csv $(CLOCK_SINKS)_slow.csv
+
+CLOCK_LEAVES ?=
+clock-nets:
+	$(ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/scripts/clock_nets.tcl RUN_LOG_NAME_STEM=clock_nets CORNERS=slow \
+	  ILKB_CLOCK_ODB=$(CLOCK_ODB) ILKB_CLOCK_LEAVES="$(CLOCK_LEAVES)"
 
 check-clock-bad:
 	$(ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/scripts/clock_tree_check.tcl RUN_LOG_NAME_STEM=clock_bad \

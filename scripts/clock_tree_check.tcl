@@ -122,29 +122,75 @@ proc budget_label {from to} {
 
 foreach clock $judged {
   if {![dict exists $latency $clock]} continue
-  set times [dict get $latency $clock]
-  set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $times] 0]
-  set path [clock_arrival [dict get $sinks $latest] $clock]
-  if {$path eq ""} { puts "ilkb clock: FAIL no clock path to $latest"; incr failures; continue }
-  set pins [lreverse [$path pins]]
-  puts "ilkb clock: $clock budget to $latest"
-  set previous ""
-  set previous_time 0.0
-  foreach pin $pins {
-    if {[catch {get_full_name $pin} name]} { set name [get_name $pin] }
-    set arrival [clock_arrival $pin $clock]
-    set time [expr {$arrival eq "" ? $previous_time : [sta::time_sta_ui [$arrival arrival]]}]
-    if {$previous eq ""} {
-      set label "port"
-    } elseif {[sta::Pin_is_top_level_port $previous] || [sta::Pin_is_top_level_port $pin]} {
-      set label "wire"
-    } else {
-      set label [budget_label $previous $pin]
+  set order [lsort -real -stride 2 -index 1 -decreasing [dict get $latency $clock]]
+  foreach {which sink} [list latest [lindex $order 0] earliest [lindex $order end-1]] {
+    set path [clock_arrival [dict get $sinks $sink] $clock]
+    if {$path eq ""} { puts "ilkb clock: FAIL no clock path to $sink"; incr failures; continue }
+    set pins [lreverse [$path pins]]
+    puts "ilkb clock: $clock budget to the $which sink $sink"
+    set previous ""
+    set previous_time 0.0
+    foreach pin $pins {
+      if {[catch {get_full_name $pin} name]} { set name [get_name $pin] }
+      set arrival [clock_arrival $pin $clock]
+      set time [expr {$arrival eq "" ? $previous_time : [sta::time_sta_ui [$arrival arrival]]}]
+      if {$previous eq ""} {
+        set label "port"
+      } elseif {[sta::Pin_is_top_level_port $previous] || [sta::Pin_is_top_level_port $pin]} {
+        set label "wire"
+      } else {
+        set label [budget_label $previous $pin]
+      }
+      puts [format "ilkb clock:   %-14s %7.1f %8.1f  %s" $label [expr {$time - $previous_time}] $time $name]
+      set previous $pin
+      set previous_time $time
     }
-    puts [format "ilkb clock:   %-14s %7.1f %8.1f  %s" $label [expr {$time - $previous_time}] $time $name]
-    set previous $pin
-    set previous_time $time
   }
+}
+
+# every sink's arrival with its leaf driver and nearest clock gate, for comparing two stages
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+if {[info exists ::env(ILKB_CLOCK_SINKS)] && $::env(ILKB_CLOCK_SINKS) ne ""} {
+  set out [open $::env(ILKB_CLOCK_SINKS) w]
+  puts $out "clock,sink,arrival_ps,leaf,gate,levels"
+  set instances {}
+  foreach inst [$block getInsts] { dict set instances [string map {\\ {}} [$inst getName]] $inst }
+  dict for {clock times} $latency {
+    dict for {name time} $times {
+      set plain [string map {\\ {}} $name]
+      set slash [string last / $plain]
+      set key [string range $plain 0 [expr {$slash - 1}]]
+      if {![dict exists $instances $key]} { error "clock_tree_check.tcl: no instance for sink $name" }
+      set inst [dict get $instances $key]
+      set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
+      set leaf [clock_driver $iterm]
+      set gate ""
+      set levels 0
+      set inst $leaf
+      while {$inst ne ""} {
+        incr levels
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          if {$gate eq ""} { set gate [$inst getName] }
+          set input [$inst findITerm CLK]
+        } else {
+          set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set inst [clock_driver $input]
+      }
+      puts $out [join [list $clock $name [format %.1f $time] [expr {$leaf eq "" ? "" : [$leaf getName]}] $gate $levels] ,]
+    }
+  }
+  close $out
+  puts "ilkb clock: sink arrivals written to $::env(ILKB_CLOCK_SINKS)"
 }
 
 # SRAM clock pins
