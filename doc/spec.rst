@@ -548,7 +548,8 @@ Clocking
 ``clk_a`` enters mid-west and ``clk_b`` mid-east. Each tree must reach every
 register and SRAM clock pin of its domain with at most 350 ps of insertion
 delay and 80 ps of skew at every corner, to balance with the PCS neighbours.
-The build aims at 320 ps, so that 10% more wire capacitance still fits.
+The frozen build aims at 335 ps and 70 ps at every corner, so that 10% more
+capacitance on the clock wires still fits.
 Clock wires are routed on M5 and above, the leaf nets to the clock pins
 included, because a leaf net on M2 and M3 gives its far pins more slew than
 the limit allows. The ``clk_a`` trunk runs east along the band in large
@@ -562,6 +563,21 @@ registers' clusters. After the tree is built, late branches of the ``clk_a``
 tree are fed one level higher and early ones one level lower, never across a
 clock gate, and a root-level buffer whose load holds the latest branches back
 gets a twin beside it that takes half of its branches.
+
+That balancing works on wires estimated from placement, which routing does not
+keep. After detailed routing the clock arrivals are therefore timed again on
+the extracted wires, at the slow corner and without derates, and clock
+buffers are moved one Vt step at a time until every ``clk_a`` sink lies
+between 268 and 328 ps and every ``clk_b`` sink between 166 and 226 ps. A
+branch that ends late gets a faster buffer (RVT to LVT, LVT to SLVT) and one
+that starts early a slower one. A Vt twin has the same outline and pins, so
+no wire changes. The window leaves 7 ps of the aim for the timing repair that
+follows on the routed block.
+
+The tree is built in LVT. Clock gates stay LVT, and at most a quarter of the
+clock buffers may be outside LVT, which covers the routed balancing and the
+tree builder's own choice of Vt for a repeater. The Vt mix check counts both
+against this rule.
 
 Registers with an enable are clocked through the clock-gate wrapper, an
 integrated clock gate whose enable is the functional enable or the domain's

@@ -102,7 +102,14 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ILKB_ROOT)/flow/route_layers.tcl
 # leaf clock nets onto the clock layers (flow/clock_guides.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(ILKB_ROOT)/flow/clock_guides.tcl
 
-# detailed route, then the ECO on the extracted routed wires
+# detailed route, then clock balancing on the extracted routed wires (flow/clock_route_balance.tcl): clock
+# buffers move one Vt step at a time, faster where a branch ends after the target and slower where it starts
+# before the floor, until every sink at the slow corner lies between them. Clock, target and floor in ps, then
+# the rounds.
+export ILKB_ROUTED_CLOCK_BALANCE        = clk_a 328 268 clk_b 226 166
+export ILKB_ROUTED_CLOCK_BALANCE_ROUNDS = 12
+
+# then the ECO on the extracted routed wires
 export POST_DETAIL_ROUTE_TCL  = $(ILKB_ROOT)/flow/post_route_eco.tcl
 # The ECO reads sign-off's SPEF of each corner, so its margins cover only the wires of the nets that it touches.
 export ILKB_ECO_SPEF_CORNERS  = slow SS fast FF

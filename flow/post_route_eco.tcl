@@ -11,6 +11,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(ILKB_ROOT)/flow/eco.tcl
 
+# clock balancing on the routed wires (flow/clock_route_balance.tcl)
+# The tree was balanced on wires estimated from placement, and routing left clk_a 91 ps of skew at SS in run f5.
+# A session of its own times the clocks on the extracted routed wires and swaps clock buffers between Vt twins,
+# which have the same outline and pins, so no wire changes.
+set balance_odb [file join $::env(RESULTS_DIR) 5_2_route_clock.odb]
+set clock_swaps [file join $::env(RESULTS_DIR) clock_swaps.txt]
+write_db $balance_odb
+set flow_corners $::env(CORNERS)
+set ::env(CORNERS) slow
+set ::env(ILKB_CLOCK_ODB) $balance_odb
+set ::env(ILKB_CLOCK_SWAPS) $clock_swaps
+exec openroad -no_splash -exit $::env(ILKB_ROOT)/flow/clock_route_balance.tcl >@ stdout 2>@ stderr
+set ::env(CORNERS) $flow_corners
+file delete $balance_odb
+set swap_file [open $clock_swaps]
+while {[gets $swap_file line] >= 0} {
+  lassign $line name master
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $swap_file
+
 ilkb_eco_parasitics signoff/ilkb.toml 5_2_route_eco_before
 ilkb_eco_figures "routed, sign-off parasitics"
 
