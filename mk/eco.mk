@@ -26,18 +26,23 @@ eco: kit-update icg-liberty
 	$(ECO_ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/flow/kit_eco_load.tcl RUN_LOG_NAME_STEM=6_0_kit_eco_load
 	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# own checks on the ECO build, with the clock limits of the kit update
+# own checks on the ECO build, with the clock limits of the kit update, and the instance changes of the ECO
 ECO_CHECK_ODB = $(ECO_RESULTS)/6_final.odb
 eco-checks: icg-liberty
+	mkdir -p $(BUILD)/clock_sinks
 	status=0; \
 	for corner in slow typical fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/scripts/clock_tree_check.tcl RUN_LOG_NAME_STEM=clock_$$corner \
-	    CORNERS=$$corner ILKB_CLOCK_ODB=$(ECO_CHECK_ODB) ILKB_MAX_INSERTION=350 ILKB_MAX_SKEW=80 || status=1; \
+	    CORNERS=$$corner ILKB_CLOCK_ODB=$(ECO_CHECK_ODB) ILKB_CLOCK_SINKS=$(BUILD)/clock_sinks/eco_6_final_$$corner.csv ILKB_MAX_INSERTION=350 ILKB_MAX_SKEW=80 || status=1; \
 	done; \
 	python3 scripts/scan_shift.py --odb $(ECO_CHECK_ODB) --chains $(RESULTS)/scan_chains.txt --out $(CHECKS_OUT)/eco/scan_shift || status=1; \
 	python3 scripts/four_state.py --netlist $(ECO_CHECK_ODB) --out $(CHECKS_OUT)/eco/four_state || status=1; \
 	openroad -python -no_splash -exit scripts/vt_mix.py $(ECO_CHECK_ODB) --banned $(KIT_OUT)/dont_use.txt || status=1; \
 	$(MAKE) --no-print-directory banned-bad || status=1; \
+	mkdir -p $(CHECKS_OUT)/eco; \
+	openroad -python -no_splash -exit scripts/eco_diff.py $(RESULTS)/6_final.odb $(ECO_CHECK_ODB) \
+	  > $(CHECKS_OUT)/eco/eco_diff.txt || status=1; \
+	cat $(CHECKS_OUT)/eco/eco_diff.txt; \
 	exit $$status
 
 # the banned-instance count must reject a netlist that holds listed cells
