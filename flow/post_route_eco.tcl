@@ -25,12 +25,16 @@ set ::env(ILKB_CLOCK_SWAPS) $clock_swaps
 exec openroad -no_splash -exit $::env(ILKB_ROOT)/flow/clock_route_balance.tcl >@ stdout 2>@ stderr
 set ::env(CORNERS) $flow_corners
 file delete $balance_odb
+set swapped 0
 set swap_file [open $clock_swaps]
 while {[gets $swap_file line] >= 0} {
-  lassign $line name master
+  # names keep their escaped brackets, so the line is not read as a list
+  if {![regexp {^(\S+) (\S+)$} $line -> name master]} { error "post_route_eco.tcl: unreadable swap '$line'" }
   [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr swapped
 }
 close $swap_file
+puts "ilkb eco: $swapped clock buffers swapped to another Vt"
 
 ilkb_eco_parasitics signoff/ilkb.toml 5_2_route_eco_before
 ilkb_eco_figures "routed, sign-off parasitics"
