@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/ilkb.toml
 SIGNOFF_JOBS  ?= 8
 PLACED_ODB     = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: rtl-floorplan rtl-si-probe picture-routed bench mutants coverage function early model test-model ci picture
+.PHONY: rtl-floorplan rtl-si-probe picture-routed bench mutants mutant-proofs coverage function early model test-model ci picture
 
 # testbench on the RTL, through the sign-off command
 bench:
@@ -34,6 +34,19 @@ rtl-si-probe:
 	    openroad -no_splash -exit scripts/si_probe.tcl || exit 1; \
 	  stage=../../../../si_probe/$(SI_PROBE); fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only rtl -D stage=$$stage --out build/signoff/rtl_si_$(SI_PROBE)
+
+# equivalence proofs of the argued mutant survivors (record m02), each script also failing on a caught mutant
+MUTANT_PROOFS = 10:90 29:4 109:96
+MUTANT_BUILD  = build/formal/mutants
+mutant-proofs:
+	for pair in $(MUTANT_PROOFS); do \
+	  mutant=$${pair%:*}; caught=$${pair#*:}; \
+	  python3 formal/mutants/apply.py $$mutant $(MUTANT_BUILD)/m$$mutant || exit 1; \
+	  python3 formal/mutants/apply.py $$caught $(MUTANT_BUILD)/m$$caught || exit 1; \
+	  sby -f -d $(MUTANT_BUILD)/m$$mutant/proof formal/mutants/m$$mutant.sby proof || exit 1; \
+	  sby -f -d $(MUTANT_BUILD)/m$$mutant/reject formal/mutants/m$$mutant.sby reject; \
+	  test -e $(MUTANT_BUILD)/m$$mutant/reject/FAIL || { echo "m$$mutant.sby did not reject mutant $$caught"; exit 1; }; \
+	done
 
 # constraints and taps on the placed database
 early:
