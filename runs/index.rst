@@ -250,6 +250,30 @@ has run.
      - 50,252
      - not measured
      - s07_signoff.rst
+   * - f6
+     - 81570ea
+     - 32
+     - make final from a fresh checkout of commit abe51e8 on a new machine: reproduces run f5's tree stage, routed ECO and clock figures
+     - +2.2 (routed ECO, sign-off parasitics)
+     - 0
+     - +2.9 ps at FF (routed ECO, sign-off parasitics)
+     - 0
+     - not run
+     - 50,252
+     - not measured
+     - c04_routed_balance.rst
+   * - c04
+     - 81570ea
+     - 32
+     - trial t1: clock balancing on the extracted routed wires of run f6, 23 clock buffer Vt swaps applied to a copy, clock checks only
+     - not run
+     - not run
+     - not run
+     - 0 (run f6)
+     - not run
+     - 50,252
+     - not measured
+     - c04_routed_balance.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give

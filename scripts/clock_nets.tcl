@@ -48,25 +48,24 @@ proc routed_wire {net} {
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   while {[$paths getNextPath $path]} {
-    set previous [$path cget -point]
     while {[$paths getNextShape $shape]} {
-      set point [$shape cget -point]
       set box [$shape cget -shape]
       if {[$box isVia]} {
         incr vias
-      } else {
-        set layer [[$shape cget -layer] getName]
-        set length [expr {(abs([$point getX] - [$previous getX]) + abs([$point getY] - [$previous getY])) / double($dbu)}]
-        if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
-        dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+        continue
       }
-      set previous $point
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set length [expr {(max($width, $height) - min($width, $height)) / double($dbu)}]
+      set layer [[$shape cget -layer] getName]
+      if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
+      dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
     }
   }
   return [list $lengths $vias]
 }
 
-set leaves $::env(ILKB_CLOCK_LEAVES)
+set leaves [regexp -all -inline {\S+} $::env(ILKB_CLOCK_LEAVES)]
 set nets {}
 foreach leaf $leaves {
   foreach net [branch_nets $leaf] {
