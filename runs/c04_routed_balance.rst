@@ -140,6 +140,13 @@ the step in the flow:
      - 145.5 / 50.7
      - 145.4 / 43.0
 
+The same copy timed with the kit update's layer RC and extraction rules
+(10% more capacitance on M1 to M7, ``make kit-update``), in the way that
+``make eco-checks`` times the ECO build but with the frozen build's
+sequential Liberty, read 335.8 / 62.4 ps at SS, 271.1 / 58.1 ps at TT and
+236.4 / 58.7 ps at FF for ``clk_a``, and 227.1 / 53.2 ps at SS for
+``clk_b``, inside 350 and 80 ps.
+
 The SRAM clock pins read 266.5 ps (link memory) to 295.6 ps (bank 0) at SS
 after the step. The first version of the step read the swap list as a Tcl
 list, which strips the escaped brackets of names such as
@@ -148,4 +155,4 @@ name when the swaps were applied; the list is now read by pattern.
 
 Not checked in this record: setup and hold after the step (the routed ECO
 repairs them in the flow, and the release run gives the figures), the ECO
-build at the updated capacitance, and sign-off's own clock figures.
+build itself, and sign-off's own clock figures.
