@@ -67,6 +67,12 @@ a ``reject`` task on a mutant of the same unit that the testbench catches.
      - on row 4, ``ready_three == (ready > 2)`` and
        ``single == (head == tail)``
      - one clock, ``scan_en`` free
+   * - 106
+     - ``ilkb_qtab``, ``ilkb_sched`` and ``ilkb_deq`` wired as in ``ilkb``
+       (``formal/mutants/grantpath.sv``)
+     - on queue 20, listed below
+     - one clock, ``scan_en`` free. No RAM macro lies in these units, so
+       the buffer's read ports are inputs that both copies share
 
 The buffer alone is not equivalent under mutant 10, because the extra load
 changes ``read_data`` at its port. The dequeue unit forwards ``read_data``
@@ -74,6 +80,47 @@ only inside ``wr_entry``, and the TX FIFO stores ``wr_entry`` only on a
 write, so the TX FIFO is the smallest enclosing unit. ``scan_en`` must be
 held there, because with ``scan_en`` at 1 every FIFO row opens and stores
 ``wr_entry`` whether or not it is valid.
+
+The queue table alone is not equivalent under mutant 106. Its
+``resolve_drop`` and grant rows are inputs there, and a bounded check of the
+table by itself (task ``alone``) reaches a difference at step 5. A mark sets
+``drop`` and close-pending, the close grant clears ``link_open``, a resolve
+with ``resolve_drop`` at 0 reopens it while ``drop`` stays set, and the next
+single grant then decides the drop with ``link_open`` at 1. In the design
+that resolve cannot arrive. A resolve belongs to a segment grant, and the
+scheduler holds the queue busy from that grant to its resolve, so the close
+grant cannot come in between. A segment grant made after the close grant
+loads ``drop_decision`` into both ``drop`` and the entry's drop bit, and the
+dequeue unit returns that bit, or the abort of the entry, as
+``resolve_drop``. The queue table with the scheduler and the dequeue unit is
+therefore the smallest enclosing set.
+
+The checker bound into the ``gold`` copy asserts these invariants for
+queue 20. A grant counts as waiting from the grant information register
+until its resolve register, in the two queue slots and in the link stage
+before ``PHASE_DONE``, when it is neither a close nor a single grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Holds because
+   * - ``queued_count`` is never 3, and the link stage before
+       ``PHASE_DONE`` holds neither a close nor a single grant
+     - the dequeue unit's own pipeline
+   * - a busy queue is not eligible, and a segment grant row implies busy
+     - the scheduler sets ``busy`` with the grant and drops eligibility
+   * - at most one grant waits, and while one waits the queue is busy and
+       has no grant row
+     - busy is cleared only by the resolve
+   * - while ``drop`` is set without close-pending, a waiting grant has
+       ``rest_open`` and its drop or abort bit (``resolve_drop`` at the
+       resolve register)
+     - the grant copies ``drop_decision`` into the entry, and a mark sets
+       close-pending
+   * - ``link_open``, ``drop`` and ``rest_open`` are never set together
+       without close-pending
+     - the claim of the mutant, and the close grant clears ``link_open``
 
 Results
 -------
@@ -118,9 +165,14 @@ Results
      - 7 s
    * - 106
      - ``link_open[20]`` stuck at 0 under ``drop_decision``
-     - not run
-     - survivor
-     - 
+     - k-induction, depth 4
+     - equivalent (proved)
+     - 158 s
+   * - 99 (reject for 106)
+     - row 10's ``row_link_open`` inverted
+     - bounded check of the same run, depth 8
+     - trace at step 2, not equivalent
+     - 8 s
 
 The tools' closing lines:
 
@@ -141,6 +193,17 @@ The tools' closing lines:
     [m109/proof] DONE (PASS, rc=0)
     [m109/reject] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_18693 at  step 1
     [m109/reject] DONE (FAIL, rc=2)
+    [m106/proof] engine_0.induction: ##   0:02:34  Temporal induction successful.
+    [m106/proof] summary: successful proof by k-induction.
+    [m106/proof] DONE (PASS, rc=0)
+    [m106/reject] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_20811 at  step 2
+    [m106/reject] DONE (FAIL, rc=2)
+    [m106/proof_z3] engine_0.induction: ##   0:04:15  Temporal induction successful.
+    [m106/proof_z3] DONE (PASS, rc=0)
+    [m106/reach] summary:   reached cover statement miter._witness_.check_flatten_gold__9719 at m106_reach.sv:23.7-23.54 step 7
+    [m106/reach] DONE (PASS, rc=0)
+    [m106/alone] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_18689 at  step 5
+    [m106/alone] DONE (FAIL, rc=2)
 
 Mutant 96 differs at the first edge, because row 18's gate stays shut
 during reset and the row keeps its start values (``row_empty`` and
@@ -152,19 +215,29 @@ mutant 10 script first ran at depth 12 in proof mode with the same outcome,
 because no read reaches the banks before the link is up. Both ``reject``
 tasks were then set to the depths in the table.
 
+Mutant 99 differs at the second edge. With ``scan_en`` at 1 in the first
+cycle after reset, row 10 loads the inverted ``link_open`` of the mutant, so
+``row_link_open`` differs in the next step. The ``reach`` task of the mutant
+106 script covers the mutated select from reset. It reaches
+``granted_single_here`` with ``drop_decision`` set on queue 20 at step 7,
+after a single grant of an open packet, a mark while the link is down and
+the close grant, and ``link_open`` is 0 there (12 s). The ``proof_z3`` task
+repeats the proof with z3 (260 s), and the ``alone`` task ran for 219 s.
+
 Not run or not proved
 ---------------------
 
-Mutant 106 stays a survivor. Its argument rests on the dequeue unit: a
-resolve that reopens ``link_open`` carries ``resolve_drop``, which the
-dequeue unit sets for every entry that was granted with the drop, so the
-queue table alone with free inputs is not expected to hold. A proof over the
-queue table, scheduler and dequeue unit together was not run in this
-record.
+The proof of mutant 106 leaves every input of the three units free that
+another unit drives in ``ilkb``. These are the enqueue unit's commits and
+closes, the buffer's read ports, ``xon``, and the TX FIFO's ``wr_space``,
+``link_up``, ``flush`` and ``flush_queues``. Its invariants are written for
+queue 20 only, the one row that the mutant changes. No testbench test was
+added for 106, because the proof shows that none can kill it.
 
-The proofs do not change the mutant check's own figures: mutants 10, 29 and
-109 still count as survivors there, and the mutant check was not run again
-after them. The proof of mutant 10 holds with ``scan_en`` at 0 only, and
-the proofs of 29 and 109 hold for one clock, which is the only clock of
-``ilkb_rx`` and ``ilkb_qtab``. All proofs start from zeros in both copies;
-a start from the same arbitrary values was not tried.
+The proofs do not change the mutant check's own figures. Mutants 10, 29,
+106 and 109 still count as survivors there, and the mutant check was not
+run again after them. The proof of mutant 10 holds with ``scan_en`` at 0
+only, and the proofs of 29, 106 and 109 hold for one clock, which is the
+only clock of ``ilkb_rx``, ``ilkb_qtab``, ``ilkb_sched`` and ``ilkb_deq``.
+All proofs start from zeros in both copies. A start from the same arbitrary
+values was not tried.
