@@ -36,7 +36,7 @@ rtl-si-probe:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only rtl -D stage=$$stage --out build/signoff/rtl_si_$(SI_PROBE)
 
 # equivalence proofs of the argued mutant survivors (record m02), each script also failing on a caught mutant
-MUTANT_PROOFS = 10:90 29:4 109:96
+MUTANT_PROOFS = 10:90 29:4 109:96 106:99
 MUTANT_BUILD  = build/formal/mutants
 mutant-proofs:
 	for pair in $(MUTANT_PROOFS); do \

@@ -241,3 +241,10 @@ only, and the proofs of 29, 106 and 109 hold for one clock, which is the
 only clock of ``ilkb_rx``, ``ilkb_qtab``, ``ilkb_sched`` and ``ilkb_deq``.
 All proofs start from zeros in both copies. A start from the same arbitrary
 values was not tried.
+
+``make mutant-proofs`` runs every pair in turn. On commit 42306fa its first
+three pairs (10, 29 and 109 with their rejects) passed in 34 min 50 s, with
+the machine shared by a flow run, and the pair 106:99 passed alone in a
+second run of the target (``MUTANT_PROOFS=106:99``). The sign-off command's
+mutant check was not run again after the proofs, so its own figures still
+count the four mutants as survivors.
