@@ -274,6 +274,18 @@ has run.
      - 50,252
      - not measured
      - c04_routed_balance.rst
+   * - f7
+     - 81570ea
+     - 32
+     - make signoff from a fresh checkout of commit f7e1e4c: clock balancing on the routed wires (23 Vt swaps), routed ECO; sign-off runs unfinished at landing
+     - +2.0 (routed ECO, sign-off parasitics)
+     - 0
+     - +2.1 ps at FF (routed ECO, sign-off parasitics)
+     - 0
+     - not finished
+     - 50,252
+     - not measured
+     - s08_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give

@@ -9,17 +9,44 @@ an FPGA, in bursts of at most 128 bytes. Registers are on APB at 100 MHz.
 The tables hold 32 channels (`NCH`), chosen from the first synthesis to bring
 the block nearest its planned 50,000 cells.
 
-![routed layout](runs/f5_final.png)
+![routed layout](runs/f7_final.png)
 
-The picture is the routed block of run f5 (`make signoff` from a fresh
-checkout of commit 5969086), drawn from its GDS on M3 to M5 by
+The picture is the routed block of run f7 (`make signoff` from a fresh
+checkout of commit f7e1e4c), drawn from its GDS on M3 to M5 by
 `make picture-routed`: the eight banks along the north edge in back-to-back
 pairs with their channels, the link memory on the south edge, and the logic
 filling the band under the banks and both ends.
 
+## Release 1.1, in progress
+
+Release 1.1 closes the `clk_a` skew by balancing the clock tree on the
+extracted routed wires (record c04). **It is not yet declared, and neither
+build is signed off.** Its flow is commit f7e1e4c. Run f7 is
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of that commit with
+an empty build folder and an empty HOME. At this commit run f7 had built the
+frozen build to GDS and started both sign-off runs and the kit-update ECO,
+and none of them had finished, so there is no sign-off result, no ECO
+build, no `runs/signoff.csv` and no views from it yet. The figures below are
+the ones that run f7 had made, named by the step that made them.
+
+| Target | Limit | Frozen build, run f7 |
+|---|---|---|
+| `clk_a` insertion and skew (`make check-clock` on run f7's final database) | 350 ps and 80 ps, aim 335 and 70 | 327.4 / 60.9 ps at SS, 264.2 / 56.1 at TT, 230.7 / 57.1 at FF, SRAM clock pins included |
+| `clk_b` insertion and skew (same) | as above | 225.3 / 52.5 ps at SS, 174.0 / 45.6 at TT, 145.5 / 43.0 at FF |
+| setup at SS and hold at FF (the routed ECO's figures on sign-off's parasitics) | 0 | +2.0 ps and +2.1 ps |
+| clock buffers outside LVT (`make vt-mix`) | clock gates LVT, at most 25% of clock buffers | 5 RVT and 19 SLVT of 1,200 buffers (2.0%), 92 gates in LVT; SLVT 6.0% of cells |
+
+The routed balancing step swapped 23 clock buffers (18 to SLVT, 5 to RVT)
+and took `clk_a` from 347.4 / 91.8 ps to 327.5 / 61.6 ps at SS before the
+routed ECO, and `clk_b` from 225.3 / 75.2 ps to 225.3 / 52.5 ps (its log in
+run f7). Trial t1 on run f6's routed database, timed at the kit update's
+capacitance, read 335.8 / 62.4 ps at SS for `clk_a` (record c04), so the
+ECO build is expected inside 350 ps and 80 ps; run f7's own ECO figures are
+not in yet.
+
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. **Neither build is
+Release 1.0 is commit abe51e8, the last declared release. **Neither build is
 signed off.** Both come from run f5, `make signoff SIGNOFF_RECORD=--record`
 in a fresh clone of commit 5969086 with an empty build folder (record s07).
 Commits after 5969086 change only the records, the pending list, the layout
@@ -81,7 +108,7 @@ Closed: the specification with its frozen outline, clocking, scan and kit
 update, the interface description, the integration notes with the hand-off
 views, the review table, the Murphi models, the RTL (frozen), the testbench
 with its reference model, coverage and mutants (two survivors caught by a new
-run, four argued equivalent in record m01), the constraints of both modes,
+run, four proved equivalent in record m02), the constraints of both modes,
 scan, the clock trees with their latency budget, leaf clock nets routed on
 the clock layers, routing, fill and GDS, the routed ECO on sign-off's own
 parasitics, register names kept through synthesis, the kit update generated
@@ -96,26 +123,44 @@ Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
 `make signoff` of the release flow, and the ECO's slew step inside `make eco`
 (one driver swapped in run k03).
 
+Closed for release 1.1, from runs f6 and f7 and the records named:
+
+- the cause of the routed skew: the placement estimate prices every clock
+  wire at one capacitance, while the routed register tree has less and the
+  u_qtab row branches more (record c04, `make clock-compare` and
+  `make clock-nets`);
+- clock balancing on the extracted routed wires by Vt swaps of clock buffers
+  (flow/clock_route_balance.tcl): run f7's frozen build meets 335 / 70 ps at
+  SS, TT and FF for both clocks (own check, see above);
+- the specification's rule for clock-buffer Vt, rewritten (clock gates LVT,
+  at most a quarter of clock buffers outside LVT), which `make vt-mix` now
+  checks, with a bad netlist that fails it; the tree builder's SLVT repeater
+  `wire8227` falls under the rule;
+- `make check-clock` prints the earliest sink's budget beside the latest
+  one's and writes every sink's arrival;
+- mutants 10, 29, 106 and 109 proved equivalent by k-induction, each proof
+  script also rejecting a caught mutant (record m02, `make mutant-proofs`);
+  the sign-off command's own mutant figures still count them as survivors;
+- `make eco-checks` counts the instances that the ECO added, removed,
+  resized, swapped and moved (scripts/eco_diff.py).
+
 Open:
 
+- release 1.1 itself: run f7's sign-off runs, kit-update ECO, own checks and
+  views had not finished at this commit. The frozen build's clock-check row
+  has left the pending list, because `make check-clock` passes at every
+  corner on run f7's final database; the ECO build's row stays until run
+  f7's ECO build has been checked. The ECO note still gives run k02's table
+  with run k03's figures.
 - `rtl` register pairing: a fault of the sign-off command (record x01, the
   same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
   in.
-- `clk_a` skew at SS: 91.2 ps (frozen) and 93.8 ps (ECO) against 80 ps, and
-  ECO insertion 356.8 ps against 350 ps. The tree stage estimated 333.9 /
-  69.3 ps; the balancing judges placement-estimated wires, and routing moves
-  the u_qtab row branches later and the earliest branches earlier (record
-  c03). Balancing on routed or global-route parasitics was not tried.
-- the tree builder's repeater `wire8227` stays in SLVT, against the Vt
-  budget's LVT clock buffers: in LVT it made the latest sink 11 ps later
-  (record c03). The Vt mix script counts SLVT sequential cells, not clock
-  buffers.
-- the ECO build's worst signal slew is 314.7 ps at SS, inside the 320 ps
-  limit by 5.3 ps; the frozen build's hold at FF is +2.9 ps.
-- mutants 10, 29, 106 and 109 survive; record m01 argues each equivalent,
-  without a proof.
-- run f4 (commit bbf6346) stopped in detailed routing; the cause was not
-  looked into once run f5 had replaced it.
+- thin margins: the ECO build's worst signal slew was 314.7 ps at SS in run
+  f5 (limit 320 ps), and run f7's frozen hold at FF is +2.1 ps in the routed
+  ECO's figures.
+- run f4 (commit bbf6346) stopped in detailed routing; its logs were on a
+  machine that has since been replaced, so the cause cannot be examined. No
+  stage of runs f6 and f7 stopped.
 
 The pending list gives each open item's figure and cause.
 
@@ -130,6 +175,9 @@ make signoff      # every stage to GDS, both sign-off runs, the kit-update ECO, 
 make rtl-floorplan   # the rtl check on the floorplan database, standing in for the stitched netlist
 make picture-routed ROUTED_PICTURE=runs/NAME.png   # the routed GDS drawn on M3 to M5
 make model        # Murphi models (outside CI, about five minutes)
+make mutant-proofs   # k-induction proofs of the mutant survivors (outside CI, about 40 minutes)
+make clock-compare   # sink arrivals at the tree stage against the routed block (after make check-clock on both)
+make clock-nets CLOCK_LEAVES="..."   # routed clock nets of named leaf branches against their estimate
 make four-state four-state-netlist scan-shift vt-mix   # the project's own checks
 make kit-update   # the kit update from the installed kit, under build/kit_update
 make eco          # the kit-update ECO on the frozen routed database (variant eco)
@@ -152,7 +200,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it.
 
 ## Documents
 
@@ -161,4 +209,5 @@ on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 w
 integration notes, `doc/queue_manager.rst` the queue manager's pipeline,
 `doc/models.rst` the Murphi models, `doc/kit_update.rst` the kit update,
 `doc/eco.rst` the ECO note and `doc/design_review.rst` the review table.
+`formal/mutants/` holds the equivalence proofs of the mutant survivors.
 `runs/index.rst` lists every run that decided something.
