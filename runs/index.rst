@@ -277,12 +277,24 @@ has run.
    * - f7
      - 81570ea
      - 32
-     - make signoff from a fresh checkout of commit f7e1e4c: clock balancing on the routed wires (23 Vt swaps), routed ECO; sign-off runs unfinished at landing
-     - +2.0 (routed ECO, sign-off parasitics)
+     - make signoff from a fresh checkout of commit f7e1e4c: clock balancing on the routed wires (23 Vt swaps), routed ECO, both sign-off runs, own checks
+     - +2.0
      - 0
-     - +2.1 ps at FF (routed ECO, sign-off parasitics)
+     - +3.0 ps at FF (sign-off)
      - 0
-     - not finished
+     - 0 (sign-off)
+     - 50,252
+     - not measured
+     - s08_signoff.rst
+   * - k04
+     - 81570ea
+     - 32
+     - kit-update ECO on run f7's database inside the same make signoff, 39 Vt swaps (one by the slew step), no routing
+     - +5.4 (updated rules)
+     - 0
+     - +1.8 ps at FF (sign-off)
+     - not run
+     - 0 (sign-off)
      - 50,252
      - not measured
      - s08_signoff.rst
@@ -293,9 +305,9 @@ sign-off's own slack and markers. The whole sign-off run on run r01's
 database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst that on run r03 in s03_signoff.rst and that on run r04 in s04_signoff.rst and that on run r05 in s05_signoff.rst, and that on run f2 in s06_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
 
-``signoff.csv`` holds the main figures of run s07 (rows ``ilkb``) and of the
-ECO build's sign-off run in run f5 (rows ``ilkb_eco``), written by the
+``signoff.csv`` holds the main figures of run s08 (rows ``ilkb``) and of the
+ECO build's sign-off run in run f7 (rows ``ilkb_eco``), written by the
 ``signoff`` command under ``make signoff SIGNOFF_RECORD=--record`` on commit
-5969086 in a fresh checkout; a later whole run compares its figures with them.
+f7e1e4c in a fresh checkout; a later whole run compares its figures with them.
 Run f3 (a fresh checkout of commit a4ff97b) reproduced run f2's netlists byte
 for byte and was stopped before its sign-off runs (record s07).

@@ -70,10 +70,75 @@ the 1,200 clock buffers 5 are RVT and 19 SLVT (the 18 of the routed step and
 the tree builder's repeater ``wire8227``), 2.0% outside LVT, and all 92 clock
 gates are LVT.
 
+Frozen build's sign-off run (s08)
+---------------------------------
+
+::
+
+    PASS  clocks       22 of 22 items passed, 544 s
+    PASS  slack        36 of 36 items passed, 270 s
+    PASS  drc          3 of 3 items passed, 986 s
+    OPEN  rtl          5 of 6 items passed, 1120 s
+            fail registers: 4389 of 8680 registers' next states differ from the RTL ... [open: tool: ...]
+    SIGNOFF OPEN ilkb (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS +2.0 ps (``clk_a``), hold at FF +3.0 ps; clock slew at TT
+31.4 ps; worst signal slew 0.31 ns at ``_52438_/A`` at SS (limit 0.32 ns);
+IR drop 1.88%; DRC, LVS, equivalence, gate-level simulation, crossings,
+coverage and mutants pass. Sign-off's own clock figures read 295.4 ps of
+latency and 57.7 ps of skew. The only open item is the ``rtl`` check's
+register pairing with stitched chains, a fault of the command (record
+x01). The run's clone had no lock folder beside it, so its ``lock`` item
+reads N/A; ``signoff run --only lock`` in the project's working copy on
+commit b3c8136 passes 2 of 2.
+
+Kit-update ECO (k04)
+--------------------
+
+The ECO on run f7's frozen database swapped 39 cells (one of them by the
+slew step, ``_52433_`` to SLVT) and left no banned instance. The flow's
+figures at the updated rules: setup at SS -21.5 ps at 27 endpoints before,
++5.4 ps after the swaps, hold at FF +1.8 ps. ``make eco-checks`` on the ECO
+build, run by hand beside the ``make signoff`` so that it could land with
+this record:
+
+::
+
+    ilkb clock: clk_a    8011      335.9      273.4     62.5  u_qtab.g_row[6].row_ready[7]$_SDFF_PN0_/CLK
+    ilkb clock: clk_b     687      227.2      174.1     53.1  u_tx.g_skid[1].slot_pair[61]$_DFF_P_/CLK
+    ilkb clock: PASS at the slow corner
+    (TT: clk_a 271.5 / 58.6 ps, clk_b 175.4 / 46.1 ps, PASS)
+
+ECO build's sign-off run
+------------------------
+
+::
+
+    PASS  frozen       6 of 6 items passed, 185 s
+    OPEN  rtl          5 of 6 items passed, 1086 s
+    SIGNOFF OPEN ilkb_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS +5.4 ps, hold at FF +1.8 ps; clock slew at TT 32.3 ps; worst
+signal slew 318.2 ps at ``place7202/A`` at SS (limit 320 ps); IR drop
+1.95%; DRC, LVS, equivalence (8,770 registers and 222 outputs), gate-level
+simulation and crossings pass. ``make eco-checks`` at FF read ``clk_a``
+236.9 / 59.3 ps and ``clk_b`` 146.7 / 43.4 ps; scan shift, four-state, Vt mix
+(the same clock cells as the frozen build), the banned-cell bad input and
+the instance count (0 added, 0 removed, 0 resized, 39 swapped, 0 moved)
+passed.
+
+Own checks of the frozen build
+------------------------------
+
+Inside ``make signoff``: floorplan, ``check-clock`` with its bad input,
+``rtl-floorplan`` (7 of 7, 470 s), four-state on the RTL and the final
+netlist, scan shift through all 24 chains, Vt mix and the bad inputs of the
+own checks and of the kit update passed, with no ``failed`` marker in the
+run's log.
+
 Not finished at the time of this record
 ----------------------------------------
 
-The frozen build's sign-off run, the kit-update ECO (run k04) and its
-sign-off run, the remaining own checks and the views were still running
-when this record was written, so run f7 has not yet given a sign-off
-verdict, ``runs/signoff.csv`` or the ECO build's figures.
+``make eco-checks`` inside ``make signoff`` and ``make views`` were still
+running. The figures of the ECO build's own checks above are from the same
+target run by hand on run f7's ECO database, beside the ``make signoff``.

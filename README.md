@@ -17,32 +17,51 @@ checkout of commit f7e1e4c), drawn from its GDS on M3 to M5 by
 pairs with their channels, the link memory on the south edge, and the logic
 filling the band under the banks and both ends.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 closes the `clk_a` skew by balancing the clock tree on the
-extracted routed wires (record c04). **It is not yet declared, and neither
-build is signed off.** Its flow is commit f7e1e4c. Run f7 is
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of that commit with
-an empty build folder and an empty HOME. At this commit run f7 had built the
-frozen build to GDS and started both sign-off runs and the kit-update ECO,
-and none of them had finished, so there is no sign-off result, no ECO
-build, no `runs/signoff.csv` and no views from it yet. The figures below are
-the ones that run f7 had made, named by the step that made them.
+extracted routed wires (record c04). **Neither build is signed off**: the
+only open sign-off item in either build is the `rtl` check's register
+pairing, a fault of the sign-off command. The flow is commit f7e1e4c, and
+commits after it change only the records, the pending list, the layout
+picture and the documents. Every figure below comes from run f7,
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of f7e1e4c with an
+empty build folder and an empty HOME (record s08): the frozen build's
+sign-off run s08, the kit-update ECO k04 with its sign-off run, and the own
+checks of both builds. The RTL is frozen at commit 81570ea.
 
-| Target | Limit | Frozen build, run f7 |
-|---|---|---|
-| `clk_a` insertion and skew (`make check-clock` on run f7's final database) | 350 ps and 80 ps, aim 335 and 70 | 327.4 / 60.9 ps at SS, 264.2 / 56.1 at TT, 230.7 / 57.1 at FF, SRAM clock pins included |
-| `clk_b` insertion and skew (same) | as above | 225.3 / 52.5 ps at SS, 174.0 / 45.6 at TT, 145.5 / 43.0 at FF |
-| setup at SS and hold at FF (the routed ECO's figures on sign-off's parasitics) | 0 | +2.0 ps and +2.1 ps |
-| clock buffers outside LVT (`make vt-mix`) | clock gates LVT, at most 25% of clock buffers | 5 RVT and 19 SLVT of 1,200 buffers (2.0%), 92 gates in LVT; SLVT 6.0% of cells |
+The frozen build's sign-off run reads `SIGNOFF OPEN` with 26 items passed
+and only `rtl` open, and the ECO build's reads `SIGNOFF OPEN` with 28 items
+passed and only `rtl` open. Both `rtl` rows stand in the pending list with
+the command's fault and the stand-ins.
 
-The routed balancing step swapped 23 clock buffers (18 to SLVT, 5 to RVT)
-and took `clk_a` from 347.4 / 91.8 ps to 327.5 / 61.6 ps at SS before the
-routed ECO, and `clk_b` from 225.3 / 75.2 ps to 225.3 / 52.5 ps (its log in
-run f7). Trial t1 on run f6's routed database, timed at the kit update's
-capacitance, read 335.8 / 62.4 ps at SS for `clk_a` (record c04), so the
-ECO build is expected inside 350 ps and 80 ps; run f7's own ECO figures are
-not in yet.
+| Target | Limit | Frozen build (run f7, s08) | ECO build (run k04) |
+|---|---|---|---|
+| setup at SS, functional mode (sign-off) | 0 | +2.0 ps (`clk_a`) | +5.4 ps (`clk_a`) |
+| hold, both modes, every corner (sign-off) | 0 | +3.0 ps at FF | +1.8 ps at FF |
+| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 310 ps at SS) | no miss (worst 318.2 ps at SS, `place7202/A`) |
+| clock slew at TT | 60 ps | 31.4 ps | 32.3 ps |
+| `clk_a` insertion and skew, SRAM clock pins included (`make check-clock`, `make eco-checks`) | 350 ps and 80 ps, aim 335 and 70 before the kit update | 327.4 / 60.9 ps at SS, 264.2 / 56.1 at TT, 230.7 / 57.1 at FF | 335.9 / 62.5 ps at SS, 271.5 / 58.6 at TT, 236.9 / 59.3 at FF |
+| `clk_b` insertion and skew | as above | 225.3 / 52.5 ps at SS, 174.0 / 45.6 at TT, 145.5 / 43.0 at FF | 227.2 / 53.1 ps at SS, 175.4 / 46.1 at TT, 146.7 / 43.4 at FF |
+| routing rules, GDS DRC, LVS | no marker, match | none, match | none, match |
+| equivalence, gate-level simulation, crossings, structure | pass | pass | pass (8,770 of 8,770 registers and 222 outputs proved) |
+| netlist against the RTL (`rtl` check) | every register paired | 4,389 of 8,680 registers differ once the chains are stitched (tool fault, record x01); stand-in `make rtl-floorplan` and equivalence | the same (tool fault) |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | not applicable | unchanged (`frozen` 6 of 6) |
+| banned instances after the kit update | 0 | 0 | 0 (39 cells swapped, nothing added, removed, resized or moved) |
+| SLVT share of cells, clock cells | at most 25%; clock gates LVT, at most 25% of clock buffers outside LVT | 6.0%; 5 RVT and 19 SLVT of 1,200 clock buffers (2.0%), 92 gates in LVT | same clock cells |
+| scan chains, four-state after reset | 24 chains shift, no unknown output | pass | pass |
+| static IR drop | 3% per rail | 1.88% | 1.95% |
+| transmit payload, lost bursts (workload run) | at least 62.0 Gb/s, 0 | 63.62 Gb/s, 0 | same RTL |
+| mutants caught, coverage | 26 of 30 and 14 of 20, 90% | pass; the four survivors (10, 29, 106, 109) are proved equivalent (record m02) | same RTL |
+
+In run f7 the frozen build's own checks passed: floorplan, `rtl-floorplan`
+(7 of 7), four-state on the RTL and the final netlist, scan shift through
+all 24 chains, Vt mix and every bad input. `make eco-checks` passed on the
+ECO build (clock check at every corner, scan shift, four-state, Vt mix, the
+banned-cell bad input and the instance count). Its run inside
+`make signoff` and `make views` were still running when this README was
+written, and the figures of the ECO build's own checks come from the same
+target run by hand on run f7's ECO database beside them.
 
 ## Release 1.0
 
@@ -131,7 +150,8 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
   `make clock-nets`);
 - clock balancing on the extracted routed wires by Vt swaps of clock buffers
   (flow/clock_route_balance.tcl): run f7's frozen build meets 335 / 70 ps at
-  SS, TT and FF for both clocks (own check, see above);
+  SS, TT and FF for both clocks, and the ECO build meets 350 / 80 ps at the
+  updated capacitance, so both clock rows have left the pending list;
 - the specification's rule for clock-buffer Vt, rewritten (clock gates LVT,
   at most a quarter of clock buffers outside LVT), which `make vt-mix` now
   checks, with a bad netlist that fails it; the tree builder's SLVT repeater
@@ -142,22 +162,19 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
   script also rejecting a caught mutant (record m02, `make mutant-proofs`);
   the sign-off command's own mutant figures still count them as survivors;
 - `make eco-checks` counts the instances that the ECO added, removed,
-  resized, swapped and moved (scripts/eco_diff.py).
+  resized, swapped and moved (scripts/eco_diff.py), and the ECO note gives
+  its table from run f7 alone.
 
 Open:
 
-- release 1.1 itself: run f7's sign-off runs, kit-update ECO, own checks and
-  views had not finished at this commit. The frozen build's clock-check row
-  has left the pending list, because `make check-clock` passes at every
-  corner on run f7's final database; the ECO build's row stays until run
-  f7's ECO build has been checked. The ECO note still gives run k02's table
-  with run k03's figures.
+- views of run f7: `make views` had not finished when release 1.1 was
+  written, so the hand-off views of both builds are not from run f7.
 - `rtl` register pairing: a fault of the sign-off command (record x01, the
   same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
   in.
-- thin margins: the ECO build's worst signal slew was 314.7 ps at SS in run
-  f5 (limit 320 ps), and run f7's frozen hold at FF is +2.1 ps in the routed
-  ECO's figures.
+- thin margins: hold at FF is +3.0 ps (frozen) and +1.8 ps (ECO), setup at
+  SS +2.0 ps in the frozen build, and the ECO build's worst signal slew is
+  318.2 ps at SS against 320 ps (frozen 310 ps).
 - run f4 (commit bbf6346) stopped in detailed routing; its logs were on a
   machine that has since been replaced, so the cause cannot be examined. No
   stage of runs f6 and f7 stopped.
