@@ -22,9 +22,10 @@ filling the band under the banks and both ends.
 Release 1.1 closes the `clk_a` skew by balancing the clock tree on the
 extracted routed wires (record c04). **Neither build is signed off**: the
 only open sign-off item in either build is the `rtl` check's register
-pairing, a fault of the sign-off command. The flow is commit f7e1e4c, and
-commits after it change only the records, the pending list, the layout
-picture and the documents. Every figure below comes from run f7,
+pairing, a fault of the sign-off command. The flow is commit f7e1e4c.
+Commits after it change the records, the pending list, the layout picture,
+the documents, the mutant proofs and the `clock-nets` report, none of which
+`make signoff` runs. Every figure below comes from run f7,
 `make signoff SIGNOFF_RECORD=--record` in a fresh clone of f7e1e4c with an
 empty build folder and an empty HOME (record s08): the frozen build's
 sign-off run s08, the kit-update ECO k04 with its sign-off run, and the own
@@ -65,51 +66,10 @@ target run by hand on run f7's ECO database beside them.
 
 ## Release 1.0
 
-Release 1.0 is commit abe51e8, the last declared release. **Neither build is
-signed off.** Both come from run f5, `make signoff SIGNOFF_RECORD=--record`
-in a fresh clone of commit 5969086 with an empty build folder (record s07).
-Commits after 5969086 change only the records, the pending list, the layout
-picture and the documents.
-
-Sign-off of the frozen build (run s07) and of the kit-update ECO build
-(run k03) each read `SIGNOFF FAIL` for one reason: clock slew at TT now
-passes (31.4 and 32.3 ps, no pin over 60 ps), so its pending rows had nothing
-left to cover. Those rows are removed; `signoff run --only clocks` on run f5's
-databases with the new list then passes 22 of 22 items on both builds, so
-each build's sign-off would read `SIGNOFF OPEN` with only the `rtl` item
-open (the whole run was not repeated). What stays open in both
-builds is the `rtl` check's register pairing, a fault of the sign-off command
-with a stand-in (record x01, retried at sign-off 1.6d), and the project's own
-clock check: `clk_a` skew at SS in both builds and `clk_a` insertion at SS in
-the ECO build. Every open item stands in `signoff/pending` with its figure
-and cause. The RTL is frozen at commit 81570ea.
-
-| Target | Limit | Frozen build (runs f5, s07) | ECO build (run k03) |
-|---|---|---|---|
-| setup at SS, functional mode (sign-off) | 0 | +2.2 ps (`clk_a`) | +8.2 ps (`clk_a`) |
-| hold, both modes, every corner (sign-off) | 0 | +2.9 ps at FF | +1.2 ps at FF |
-| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 310.4 ps at SS) | no miss (worst 314.7 ps at SS) |
-| clock slew at TT | 60 ps | 31.4 ps, no pin over | 32.3 ps, no pin over |
-| `clk_a` insertion and skew | 350 ps and 80 ps (aim 320 and 70 before the kit update) | 347.1 / 91.2 ps at SS (**skew miss**), 277.3 / 74.0 at TT, 238.3 / 65.9 at FF | 356.8 / 93.8 ps at SS (**miss**), 284.8 / 76.2 at TT, 244.8 / 68.0 at FF |
-| `clk_b` insertion and skew | as above | 225.3 / 75.2 ps at SS (passes 350 / 80, misses the 70 ps aim) | 227.2 / 75.9 ps at SS |
-| routing rules, GDS DRC, LVS | no marker, match | none, match | none, match |
-| equivalence, gate-level simulation, crossings, structure | pass | pass | pass (equivalence against the frozen netlist) |
-| netlist against the RTL (`rtl` check) | every register paired | 4,389 of 8,680 registers differ once the chains are stitched (tool fault, record x01); stand-in `make rtl-floorplan` passes 7 of 7, and equivalence passes | the same (tool fault), equivalence with the frozen netlist passes |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged | not applicable | unchanged (`frozen` 6 of 6) |
-| banned instances after the kit update | 0 | 0 | 0 |
-| cells at synthesis | about 50,000 planned, 100,000 ceiling | 50,252 standard cells and 9 macros | same netlist, 33 cells swapped |
-| die and utilisation at the floorplan | 37,950 to 38,110 um2, 52% within a point | 38,029 um2 (246.67 x 154.17 um), 51.9% | same outline |
-| SLVT share of cells | at most 25% | 5.9%, no SLVT flop, latch or clock gate | 6.0%, no SLVT flop, latch or clock gate |
-| scan chains | 24, each within one domain | 24, 8,770 flops, all shift | 24, all shift |
-| four-state after reset, RTL and final netlist | no unknown output | pass on both | pass on the final netlist |
-| static IR drop | 3% per rail | 1.88% | 1.95% |
-| transmit payload, lost bursts (workload run) | at least 62.0 Gb/s, 0 | 63.62 Gb/s, 0 | same RTL |
-| mutants caught, coverage of lines and branches | 26 of 30 and 14 of 20, 90% | pass (survivors 10, 29, 106, 109; record m01), coverage pass | same RTL |
-
-Figures of both builds are from run f5: its sign-off runs s07 and k03, and
-the own checks of the same `make signoff`. Slack at SS and FF rests in part
-on the SRAMs' typical-only timing view and is an estimate there (see the
-integration notes).
+Release 1.0 was commit abe51e8, from run f5 (`make signoff` of commit
+5969086, record s07). Neither build was signed off, and besides the `rtl`
+rows it missed the clock check: `clk_a` skew at SS was 91.2 ps in the frozen
+build and insertion and skew 356.8 / 93.8 ps in the ECO build.
 
 ## RTL freeze
 
