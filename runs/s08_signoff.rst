@@ -88,9 +88,11 @@ IR drop 1.88%; DRC, LVS, equivalence, gate-level simulation, crossings,
 coverage and mutants pass. Sign-off's own clock figures read 295.4 ps of
 latency and 57.7 ps of skew. The only open item is the ``rtl`` check's
 register pairing with stitched chains, a fault of the command (record
-x01). The run's clone had no lock folder beside it, so its ``lock`` item
-reads N/A; ``signoff run --only lock`` in the project's working copy on
-commit b3c8136 passes 2 of 2.
+x01). The run's clone had no locked limits beside it when this run started,
+so its ``lock`` item reads N/A. They were placed beside it before the ECO
+build's sign-off run, whose ``lock`` item passes, and
+``signoff run --only lock`` in the project's working copy on commit b3c8136
+passes 2 of 2.
 
 Kit-update ECO (k04)
 --------------------
