@@ -18,11 +18,11 @@ Clocks and resets
      - Relation
    * - ``clk_a``
      - 941 ps
-     - at most 350 ps (aim 320 ps), skew at most 80 ps
+     - at most 350 ps (aim 335 ps and 70 ps before the kit update), skew at most 80 ps
      - asynchronous to the others
    * - ``clk_b``
      - 1280 ps
-     - at most 350 ps (aim 320 ps), skew at most 80 ps
+     - at most 350 ps (aim 335 ps and 70 ps before the kit update), skew at most 80 ps
      - asynchronous to the others
    * - ``pclk``
      - 10 ns
