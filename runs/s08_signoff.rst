@@ -141,6 +141,6 @@ run's log.
 Not finished at the time of this record
 ----------------------------------------
 
-``make eco-checks`` inside ``make signoff`` and ``make views`` were still
-running. The figures of the ECO build's own checks above are from the same
-target run by hand on run f7's ECO database, beside the ``make signoff``.
+``make eco-checks`` ran twice on the ECO database, by hand beside the
+``make signoff`` and then inside it, and passed both times. ``make views``
+was still running when this record was written.

@@ -59,10 +59,9 @@ In run f7 the frozen build's own checks passed: floorplan, `rtl-floorplan`
 (7 of 7), four-state on the RTL and the final netlist, scan shift through
 all 24 chains, Vt mix and every bad input. `make eco-checks` passed on the
 ECO build (clock check at every corner, scan shift, four-state, Vt mix, the
-banned-cell bad input and the instance count). Its run inside
-`make signoff` and `make views` were still running when this README was
-written, and the figures of the ECO build's own checks come from the same
-target run by hand on run f7's ECO database beside them.
+banned-cell bad input and the instance count), both by hand on run f7's ECO
+database beside the `make signoff` and inside it. `make views` was still
+running when this README was written.
 
 ## Release 1.0
 
@@ -128,7 +127,7 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 Open:
 
 - views of run f7: `make views` had not finished when release 1.1 was
-  written, so the hand-off views of both builds are not from run f7.
+  written, so no hand-off view of run f7 has been checked.
 - `rtl` register pairing: a fault of the sign-off command (record x01, the
   same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
   in.
