@@ -138,9 +138,10 @@ netlist, scan shift through all 24 chains, Vt mix and the bad inputs of the
 own checks and of the kit update passed, with no ``failed`` marker in the
 run's log.
 
-Not finished at the time of this record
-----------------------------------------
+End of the run
+--------------
 
 ``make eco-checks`` ran twice on the ECO database, by hand beside the
 ``make signoff`` and then inside it, and passed both times. ``make views``
-was still running when this record was written.
+then wrote the views of both builds, and the ``make signoff`` ended at 00:50
+with no failed step. The views themselves were not checked further.

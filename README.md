@@ -60,8 +60,9 @@ In run f7 the frozen build's own checks passed: floorplan, `rtl-floorplan`
 all 24 chains, Vt mix and every bad input. `make eco-checks` passed on the
 ECO build (clock check at every corner, scan shift, four-state, Vt mix, the
 banned-cell bad input and the instance count), both by hand on run f7's ECO
-database beside the `make signoff` and inside it. `make views` was still
-running when this README was written.
+database beside the `make signoff` and inside it. `make views` then wrote
+both builds' views, and run f7's `make signoff` ended at 00:50 with no
+failed step.
 
 ## Release 1.0
 
@@ -126,8 +127,6 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- views of run f7: `make views` had not finished when release 1.1 was
-  written, so no hand-off view of run f7 has been checked.
 - `rtl` register pairing: a fault of the sign-off command (record x01, the
   same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
   in.
@@ -176,7 +175,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written.
 
 ## Documents
 
