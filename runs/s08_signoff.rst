@@ -143,5 +143,5 @@ End of the run
 
 ``make eco-checks`` ran twice on the ECO database, by hand beside the
 ``make signoff`` and then inside it, and passed both times. ``make views``
-then wrote the views of both builds, and the ``make signoff`` ended at 00:50
+then wrote the views of both builds, and the ``make signoff`` ended at 00:40
 with no failed step. The views themselves were not checked further.

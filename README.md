@@ -61,7 +61,7 @@ all 24 chains, Vt mix and every bad input. `make eco-checks` passed on the
 ECO build (clock check at every corner, scan shift, four-state, Vt mix, the
 banned-cell bad input and the instance count), both by hand on run f7's ECO
 database beside the `make signoff` and inside it. `make views` then wrote
-both builds' views, and run f7's `make signoff` ended at 00:50 with no
+both builds' views, and run f7's `make signoff` ended at 00:40 with no
 failed step.
 
 ## Release 1.0
