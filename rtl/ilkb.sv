@@ -348,6 +348,7 @@ module ilkb #(
 
   // scheduler
   logic [NCH-1:0]    xon;
+  logic [NCH-1:0]    xon_b;
   logic              grant_stop;
 
   ilkb_sched #(.NCH(NCH), .QW(QW)) u_sched (
@@ -457,6 +458,7 @@ module ilkb #(
   logic              rd_valid;
   logic [145:0]      rd_entry;
   logic              rd_pop;
+  logic [3:0]        unsent;
   logic              a_reset_seen;
 
   ilkb_txfifo #(.NCH(NCH), .QW(QW)) u_txfifo (
@@ -474,6 +476,7 @@ module ilkb #(
     .rd_valid     (rd_valid),
     .rd_entry     (rd_entry),
     .rd_pop       (rd_pop),
+    .unsent       (unsent),
     .a_reset_seen (a_reset_seen)
   );
 
@@ -485,7 +488,9 @@ module ilkb #(
     .rd_entry     (rd_entry),
     .rd_pop       (rd_pop),
     .a_reset_seen (a_reset_seen),
+    .xon_b        (xon_b),
     .burst_short  (burst_short),
+    .unsent       (unsent),
     .tx_valid     (tx_valid),
     .tx_ctrl      (tx_ctrl),
     .tx_data      (tx_data),
@@ -503,6 +508,7 @@ module ilkb #(
     .clk_a           (clk_a),
     .rst_a_n         (rst_a_sync_n),
     .xon             (xon),
+    .xon_b           (xon_b),
     .held            (held),
     .free_count      (free_count),
     .remap_enable    (remap_enable),

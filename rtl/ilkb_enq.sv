@@ -269,7 +269,9 @@ module ilkb_enq #(
         current_stored <= current_stored | slice_stored;
         current_lost <= current_lost | slice_dropped;
         current_dropping <= current_dropping | slice_dropped;
-        current_one_word <= !slice_two_words;
+        if (slice_stored) begin
+          current_one_word <= !slice_two_words;
+        end
       end
     end
   end

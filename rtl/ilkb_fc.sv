@@ -12,6 +12,7 @@ module ilkb_fc #(
   input  logic              clk_a,
   input  logic              rst_a_n,
   output logic [NCH-1:0]    xon,
+  output logic [NCH-1:0]    xon_b,
   input  logic [NCH*9-1:0]  held,
   input  logic [8:0]        free_count,
   input  logic [NCH-1:0]    remap_enable,
@@ -62,7 +63,6 @@ module ilkb_fc #(
   end
 
   // per-channel xon, reset to xoff
-  logic [NCH-1:0] xon_b;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     localparam int WIDTH = NCH - entry * 16 < 16 ? NCH - entry * 16 : 16;

@@ -264,6 +264,7 @@ module ilkb_qtab #(
     logic       open_after_commit;
     logic       tail_ready;
     logic       close_marks_tail;
+    logic       close_ends_link;
     logic       close_sets_pending;
     logic [8:0] ready_next;
     logic       base_one;
@@ -318,9 +319,11 @@ module ilkb_qtab #(
     assign open_after_commit = stored_here ? !commit_end : open[queue];
     assign tail_ready = (count_next == 8'd128) | eop_after_commit;
 
-    // the open packet ends: mark a queued tail, or close-pending if all of it was granted
+    // the open packet ends: mark a queued tail, or close-pending if all of it was granted.
+    // a packet that a flush has already closed on the link and is dropping needs no second close.
     assign close_marks_tail = closing & open_after_commit & !empty_next;
-    assign close_sets_pending = closing & open_after_commit & empty_next;
+    assign close_ends_link = closing & open_after_commit & empty_next;
+    assign close_sets_pending = close_ends_link & !(drop_after_grant & !link_open_after_grant);
 
     assign ready_next = ready[queue] - {8'd0, granted_segment}
                       + (stored_here ? {7'd0, commit_ready_add} : 9'd0)
@@ -385,7 +388,7 @@ module ilkb_qtab #(
         row_open <= open_after_commit & !closing;
         row_discard <= close_apply[queue] ? 1'b0 : (commit_hit[queue] ? commit_discard : discard[queue]);
         row_link_open <= link_open_after_grant;
-        row_rest_open <= rest_open_after_grant & !close_sets_pending;
+        row_rest_open <= rest_open_after_grant & !close_ends_link;
         row_drop <= drop_after_grant | marked;
       end
     end

@@ -86,6 +86,7 @@ module ilkb_regs #(
   apb_state_t apb_state;
   logic       setup;
   logic       late_access;
+  logic [1:0] down_count;
 
   assign setup = apb_psel && !apb_penable;
 
@@ -93,7 +94,22 @@ module ilkb_regs #(
   assign late_access = apb_psel && apb_penable && !apb_pready;
 
   // the setup cycle decides a refusal during a clk_a reset, so the access
-  // ends in its first access cycle with registered outputs
+  // ends in its first access cycle with registered outputs.
+  // a clk_a reset that ended before clk_a saw the request still shows low
+  // here for up to two readings after the request rises, and clk_a serves
+  // that request. a request is refused only on a third low reading in a row,
+  // which only a reset during the access can give, since clk_a then keeps
+  // clk_a_up low until the request falls.
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      down_count <= 2'd0;
+    end else if (apb_state == APB_WAIT_ACK && !clk_a_up_seen && !acknowledge_seen) begin
+      down_count <= down_count + 2'd1;
+    end else begin
+      down_count <= 2'd0;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       apb_state   <= APB_IDLE;
@@ -140,7 +156,7 @@ module ilkb_regs #(
             apb_prdata  <= response_data;
             request     <= 1'b0;
             apb_state   <= APB_IDLE;
-          end else if (!clk_a_up_seen) begin
+          end else if (!clk_a_up_seen && down_count == 2'd2) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= 32'd0;

@@ -9,7 +9,9 @@ module ilkb_tx #(
   input  logic [145:0] rd_entry,
   output logic         rd_pop,
   input  logic         a_reset_seen,
+  input  logic [NCH-1:0] xon_b,
   input  logic [6:0]   burst_short,
+  output logic [3:0]   unsent,
   output logic         tx_valid,
   output logic [1:0]   tx_ctrl,
   output logic [127:0] tx_data,
@@ -53,7 +55,11 @@ module ilkb_tx #(
   logic          push;
 
   // burst source, the fifo or the close sweep after a clk_a reset
-  logic [2**QW-1:0] open_padded;
+  logic [NCH-1:0] close_owed;
+  logic [2**QW-1:0] owed_padded;
+  logic [2**QW-1:0] xon_padded;
+  logic          close_ready;
+  logic          fifo_held;
   logic          use_close;
   logic          head_valid;
   logic [QW-1:0] head_queue;
@@ -65,9 +71,13 @@ module ilkb_tx #(
   logic [63:0]   head_word0;
   logic [63:0]   head_word1;
 
-  assign open_padded = (2**QW)'(open_channels);
-  assign use_close   = close_active && !in_burst;
-  assign head_valid  = use_close ? open_padded[close_channel] : rd_valid;
+  // a close waits for its channel's xon, and a fifo burst waits for the close of its channel
+  assign owed_padded = (2**QW)'(close_owed);
+  assign xon_padded  = (2**QW)'(xon_b);
+  assign close_ready = owed_padded[close_channel] && xon_padded[close_channel];
+  assign fifo_held   = !in_burst && owed_padded[entry_queue];
+  assign use_close   = close_ready && !in_burst;
+  assign head_valid  = use_close || (rd_valid && !fifo_held);
   assign head_queue  = use_close ? close_channel : entry_queue;
   assign head_sop    = !use_close && !entry_close && entry_sop;
   assign head_last   = use_close || entry_last;
@@ -112,13 +122,37 @@ module ilkb_tx #(
     idle_word[60:57] = carried_format;
   end
 
+  // clk_b copy of BURST_SHORT, taken after two equal samples while no burst waits
+  logic [6:0] short_seen;
+  logic [6:0] short_previous;
+  logic [6:0] short_active;
+
+  ilkb_sync #(.WIDTH(7), .RESET_VALUE(7'd32)) u_sync_short (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (burst_short),
+    .q     (short_seen)
+  );
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
+      short_previous <= 7'd32;
+      short_active   <= 7'd32;
+    end else begin
+      short_previous <= short_seen;
+      if (short_seen == short_previous && !in_burst && !head_valid && !close_active) begin
+        short_active <= short_seen;
+      end
+    end
+  end
+
   // gap counts words since the last burst control word
   logic       start_in_word0;
   logic       start_in_word1;
   logic [3:0] gap_after_two;
 
-  assign start_in_word0 = {gap, 3'b000} >= 7'(burst_short);
-  assign start_in_word1 = {1'b0, gap, 3'b000} + 8'd8 >= {1'b0, burst_short};
+  assign start_in_word0 = {gap, 3'b000} >= 7'(short_active);
+  assign start_in_word1 = {1'b0, gap, 3'b000} + 8'd8 >= {1'b0, short_active};
   assign gap_after_two  = gap >= 4'd6 ? 4'd8 : gap + 4'd2;
 
   // next pair of words
@@ -224,6 +258,32 @@ module ilkb_tx #(
 
   assign rd_pop = push && take_head && !use_close;
 
+  // fifo slices that end in this pair: a slice ends with its last data word,
+  // or, as the last of its burst, with the control word that carries its format
+  logic       immediate_end;
+  logic       pending_counts;
+  logic       end_counts;
+  logic [1:0] pair_completes;
+
+  assign immediate_end  = in_burst && pending_count == 2'd0 && head_single;
+  assign pair_completes = 2'(pending_count != 2'd0 && pending_counts)
+                        + 2'(rd_pop && next_pending_count == 2'd0 && (!head_last || immediate_end))
+                        + 2'(end_pending && pending_count != 2'd2 && end_counts);
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
+      pending_counts <= 1'b0;
+      end_counts     <= 1'b0;
+    end else if (push) begin
+      pending_counts <= next_pending_count != 2'd0 && rd_pop && !head_last;
+      if (take_head && head_last && !immediate_end) begin
+        end_counts <= !use_close;
+      end else if (!next_end_pending) begin
+        end_counts <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_b) begin
     if (!rst_b_n) begin
       pending_count <= 2'd0;
@@ -247,35 +307,49 @@ module ilkb_tx #(
     end
   end
 
-  // open packets on the link, and the close sweep after a clk_a reset
-  logic close_step;
+  // open packets on the link, and the close sweep after a clk_a reset.
+  // the sweep passes over channels held xoff and comes back to them.
+  logic [NCH-1:0] open_next;
+  logic [NCH-1:0] owed_next;
+  logic           close_step;
 
-  assign close_step = close_active && !in_burst && (!open_padded[close_channel] || (push && take_head));
+  assign close_step = close_active && (use_close ? push && take_head : !close_ready);
 
-  always_ff @(posedge clk_b) begin
-    if (!rst_b_n) begin
-      open_channels <= '0;
-    end else if (push && take_head && head_last) begin
-      for (int channel = 0; channel < NCH; channel++) begin
-        if (head_queue == QW'(channel)) begin
-          open_channels[channel] <= !head_eop;
+  always_comb begin
+    open_next = open_channels;
+    owed_next = close_owed;
+    for (int channel = 0; channel < NCH; channel++) begin
+      if (push && take_head && head_last && head_queue == QW'(channel)) begin
+        open_next[channel] = !head_eop;
+        if (use_close) begin
+          owed_next[channel] = 1'b0;
         end
       end
+    end
+    if (a_reset_seen) begin
+      owed_next = open_next;
     end
   end
 
   always_ff @(posedge clk_b) begin
     if (!rst_b_n) begin
+      open_channels <= '0;
+      close_owed    <= '0;
       close_active  <= 1'b0;
+    end else begin
+      open_channels <= open_next;
+      close_owed    <= owed_next;
+      close_active  <= |owed_next;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
       close_channel <= '0;
     end else if (a_reset_seen) begin
-      close_active  <= 1'b1;
       close_channel <= '0;
     end else if (close_step) begin
-      if (close_channel == QW'(NCH - 1)) begin
-        close_active <= 1'b0;
-      end
-      close_channel <= close_channel + 1'b1;
+      close_channel <= close_channel == QW'(NCH - 1) ? '0 : close_channel + 1'b1;
     end
   end
 
@@ -285,7 +359,7 @@ module ilkb_tx #(
   logic         write_select;
   logic         read_select;
   logic         take_output;
-  logic [259:0] skid;
+  logic [263:0] skid;
 
   assign push        = !occupancy[1];
   assign take_output = tx_ready && occupancy != 2'd0;
@@ -308,7 +382,7 @@ module ilkb_tx #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_skid
     logic slot_clk;
-    logic [129:0] slot_pair;
+    logic [131:0] slot_pair;
 
     ilkb_cg u_cg (
       .clk          (clk_b),
@@ -319,10 +393,10 @@ module ilkb_tx #(
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_pair <= {build_ctrl1, build_ctrl0, build_word1, build_word0};
+      slot_pair <= {pair_completes, build_ctrl1, build_ctrl0, build_word1, build_word0};
     end
 
-    assign skid[slot*130 +: 130] = slot_pair;
+    assign skid[slot*132 +: 132] = slot_pair;
   end
 
   // crc24 over the two words of the pair leaving the skid buffer
@@ -337,7 +411,9 @@ module ilkb_tx #(
   logic [63:0] out_word0;
   logic [63:0] out_word1;
 
-  assign {skid_ctrl1, skid_ctrl0, skid_word1, skid_word0} = read_select ? skid[259:130] : skid[129:0];
+  logic [1:0]  skid_completes;
+
+  assign {skid_completes, skid_ctrl1, skid_ctrl0, skid_word1, skid_word0} = read_select ? skid[263:132] : skid[131:0];
 
   ilkb_crc24 u_crc_word0 (
     .crc_in  (crc_state),
@@ -394,6 +470,29 @@ module ilkb_tx #(
     end
   end
 
+  // fifo slices read but not yet through the pins. the fifo publishes its
+  // read pointer only as far as this allows, so a clk_b reset flushes every
+  // slice that had not left whole.
+  logic [1:0] output_completes;
+  logic [1:0] sent;
+
+  assign sent = tx_ready ? output_completes : 2'd0;
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
+      output_completes <= 2'd0;
+      unsent           <= 4'd0;
+    end else begin
+      if (take_output) begin
+        output_completes <= skid_completes;
+      end else if (tx_ready) begin
+        output_completes <= 2'd0;
+      end
+      unsent <= unsent + 4'(rd_pop) - 4'(sent);
+    end
+  end
+
+  assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop)));
   assert property (@(posedge clk_b) !rst_b_n || !in_burst || pending_count == 2'd2 || rd_valid);
   assert property (@(posedge clk_b) !rst_b_n || !rd_pop || in_burst || rd_entry[136]);
   assert property (@(posedge clk_b) !rst_b_n || !(rd_pop && entry_last && entry_eop && !entry_err && !entry_close) || (rd_entry[131:128] != 4'd0 && rd_entry[131:128] <= 4'd8));

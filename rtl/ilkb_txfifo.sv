@@ -17,6 +17,7 @@ module ilkb_txfifo #(
   output logic           rd_valid,
   output logic [145:0]   rd_entry,
   input  logic           rd_pop,
+  input  logic [3:0]     unsent,
   output logic           a_reset_seen
 );
 
@@ -147,10 +148,12 @@ module ilkb_txfifo #(
     end
   end
 
-  // while flushing, the seen read pointer walks up to the write pointer and
-  // collects the queue of every entry that clk_a still counts as unread.
-  // entries read by clk_b whose pointer had not crossed yet are included, so
-  // a queue can be closed whose packet was in fact sent whole.
+  // clk_b publishes as read only the slices that have left the transmit pins
+  // whole, so the space and the flush both count a slice in the transmit unit
+  // as unread. while flushing, the seen read pointer walks up to the write
+  // pointer and collects the queue of every entry that clk_a still counts as
+  // unread. entries sent whose pointer had not crossed yet are included, so a
+  // queue can be closed whose packet was in fact sent whole.
   always_ff @(posedge clk_a) begin
     if (!rst_a_n) begin
       read_ptr_seen <= 5'd0;
@@ -292,7 +295,23 @@ module ilkb_txfifo #(
     end
   end
 
-  // read side pointers
+  // read side pointers. slices still in the transmit unit when the pointers
+  // clear are counted in unsent until they leave, which only delays sent_ptr.
+  logic [4:0] sent_ptr;
+  logic       sent_step;
+
+  assign sent_step = read_ptr - sent_ptr > {1'b0, unsent};
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
+      sent_ptr <= 5'd0;
+    end else if (b_flushing && !in_burst) begin
+      sent_ptr <= 5'd0;
+    end else if (sent_step) begin
+      sent_ptr <= sent_ptr + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk_b) begin
     if (!rst_b_n) begin
       read_ptr    <= 5'd0;
@@ -313,8 +332,8 @@ module ilkb_txfifo #(
   always_ff @(posedge clk_b) begin
     if (b_fresh && !(a_seen_ready && a_seen_linked)) begin
       read_gray <= 5'd0;
-    end else if (rd_pop) begin
-      read_gray <= to_gray(read_ptr + 5'd1);
+    end else if (sent_step) begin
+      read_gray <= to_gray(sent_ptr + 5'd1);
     end
   end
 

@@ -72,9 +72,9 @@ from = ["u_txfifo.g_entry[*].row"]
 reason = "FIFO storage is written in clk_a before the burst count that publishes it is synchronised into clk_b"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_regs.burst_short"]
-reason = "BURST_SHORT is configuration, written only while no packet is queued, as the interface description requires"
+reason = "BURST_SHORT, each bit through its own two-flop synchroniser in clk_b; the transmit unit takes the value only after two equal samples and only while no burst waits, so an APB write or a clk_a reset changes it at one clk_b edge for every register that reads it"
 [[coverage.exclude]]
 module = "ilkb_enq"
 text = ["end else if (hit_commit) begin", "if (commit_stored) begin"]
