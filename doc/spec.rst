@@ -317,8 +317,8 @@ cycle after the burst's last data word. Words move only in cycles where
 BurstShort (``BURST_SHORT``, 32 bytes after reset, 8 to 64 in 8-byte steps) is
 kept after a short final burst: the next burst control word is sent no
 earlier than ``BURST_SHORT/8 + 1`` words after the previous burst control
-word, with idle control words in between. A one-word last slice is followed
-by the control word that ends the burst in the same cycle.
+word, with idle control words in between. A one-word last slice in word 0 is
+followed by the control word that ends the burst in word 1.
 
 Flow control
 ------------
