@@ -179,22 +179,35 @@ an idle control word, or after a reset before the first control word) are
 covered by the next CRC24, dropped and not counted.
 
 A burst is cut by its 33rd data word, by a control word with bit 63 clear,
-or by a remap change of its channel. The slices already stored are kept,
-the packet is ended with an error, the rest of the burst is dropped and the
-channel moves to ``discard``. A burst with no data word ends its packet with
-an error and moves the channel to ``discard``. A control word whose CRC24
-fails opens a dropped burst whatever its type. A burst that continues a
-packet goes to the queue that the packet opened on, even if the remap entry
-has changed since.
+or by a remap change of its channel. The packet is then ended with an error,
+the rest of the burst is dropped and the channel moves to ``discard``. An
+EOP in the word that ends the rest of the burst returns the channel to
+``closed``, unless a remap change cut the burst before its first data word.
+A burst with no data word, with an odd number of data words and no EOP, or
+with an unlisted EOP_Format code in the word that ends it also ends its
+packet with an error and moves the channel to ``discard``. In every case
+the words already received are kept, a lone last word included. A control
+word whose CRC24 fails opens a dropped burst whatever its type. A burst that
+continues a packet goes to the queue that the packet opened on, even if the
+remap entry has changed since.
 
 The counters follow these rules. Each received word adds at most one
-protocol error. A burst without SOP on a closed channel counts as a protocol
-error and as discarded. A burst on a disabled channel, or on a channel of
-``NCH`` or more, counts only as disabled and never changes a channel's
-state. ``RX_PACKETS`` counts every burst whose ending control word passes
-its CRC24 with EOP_Format 0001 or 1xxx and no protocol error, except in
-``discard``. ``LOST_BURSTS`` counts every burst that lost data for lack of a
-free segment, and every later burst of that packet dropped up to its EOP.
+protocol error. The shape of every burst (more than 32 data words, no data
+word, an odd count without EOP) and the EOP_Format of the word that ends it
+are checked, for dropped bursts too. Checking stops at the 33rd data word
+or at a control word with bit 63 clear, so the rest of that burst is not
+checked. The burst that a failing control word opens is not checked,
+and the EOP_Format of the word that ends it counts neither a protocol error
+nor ``RX_PACKETS``. A burst without SOP on a closed channel counts as a
+protocol error and as discarded. A burst on a disabled channel, or on a
+channel of ``NCH`` or more, counts as disabled, its shape errors as protocol
+errors, and never changes a channel's state. ``RX_PACKETS`` counts every
+burst whose ending control word passes its CRC24 with EOP_Format 0001 or
+1xxx and no protocol error, except in ``discard``. ``LOST_BURSTS`` counts
+every burst that lost data for lack of a free segment, and every later burst
+of that packet that carries data, up to its EOP. A loss does not change the
+receive channel's state, so the packet's EOP counts in ``RX_PACKETS`` and an
+SOP before it is a protocol error.
 
 When a packet is ended with an error before its EOP, the packet's stored data
 is kept and its last stored segment carries the error. The rest of the packet
