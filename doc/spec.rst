@@ -358,7 +358,9 @@ sample. The path is the input register, the per-channel XON register one
 ``clk_a`` edge (up to 0.94 ns of phase), the second synchroniser flop and the
 eligibility register. With one more ``clk_a`` cycle for a synchroniser that
 resolves late, the last grant comes at most 1.28 + 4 x 0.94 = 5.0 ns after
-the sample (5.4 ``clk_a`` cycles).
+the sample (5.4 ``clk_a`` cycles). An XON takes the same path, so the queue
+is eligible again at most 5.0 ns after the sample and can be granted from
+the next ``clk_a`` edge, at most 6.0 ns after it.
 
 At the pins, with the transmit FIFO empty, the dequeue unit idle, no bank
 collision and ``tx_ready`` high, the burst control word of a granted 64-byte
@@ -384,6 +386,38 @@ follows its queue's state within NCH/16 + 2 ``clk_a`` cycles.
 ``rxfc_link_xoff`` rises when the free-segment count falls to
 ``LINK_XOFF_LEVEL`` or below, and falls when it reaches ``LINK_XON_LEVEL`` or
 above.
+
+These counts and the counters follow the words at ``rx_data`` after a fixed
+number of ``clk_a`` edges, counted from the edge that samples the word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Word
+     - Edge
+   * - segment allocated
+     - the word that completes the slice (its second data word, or the word that ends the burst after a lone last word)
+     - 4
+   * - free-segment count lowered
+     - the word that completes the slice
+     - 5
+   * - commit, new segments added to the held count
+     - the control word that ends the burst
+     - 6
+   * - queue XOFF state updated
+     - the control word that ends the burst
+     - 7
+   * - ``LOST_BURSTS`` incremented
+     - the control word that ends the burst
+     - 6
+   * - every other counter incremented
+     - the word that it counts
+     - 4
+
+A release lowers the held count and raises the free-segment count one edge
+after it. ``rxfc_link_xoff`` follows the free-segment count two ``clk_a``
+cycles after an allocation or release.
 
 The levels leave room for what the 10G device sends after an XOFF. The
 device is taken to start new bursts for up to 64 ``clk_a`` cycles after the
