@@ -335,4 +335,4 @@ Where requests meet
    * - a ``clk_b`` reset during a burst at the pins
      - ``tx_valid`` falls and the burst is cut at the pins; the queue side closes the packet with an 8-byte error burst after the reset
    * - a ``clk_a`` reset while the transmit unit sends a burst
-     - the burst is finished, the rest of the FIFO is dropped, and every channel with an open packet gets an 8-byte error burst
+     - every burst that the transmit unit has started to read from the FIFO is finished, the rest of the FIFO is dropped, and every channel with an open packet gets an 8-byte error burst

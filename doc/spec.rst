@@ -506,6 +506,9 @@ Reset of one domain alone
 A reset of one domain alone flushes the transmit FIFO from both sides, and the
 other domain stops exchanging with it until both are out of reset. Every
 packet that was open on the transmit link is then closed, not cut silently.
+When both domains are in reset at once, no close burst is sent after the
+resets, because neither domain keeps the open packets. The far end must then
+end every open packet when ``tx_valid`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +516,9 @@ packet that was open on the transmit link is then closed, not cut silently.
    * - Reset
      - Effect
    * - ``rst_a_n`` alone
-     - Receive, queue manager, buffer state and registers return to their reset values (remap identity, levels, counters zero): every stored packet is lost. ``rxfc_xoff`` and ``rxfc_link_xoff`` are held high during the reset. The transmit unit finishes a burst in progress at the pins, drops the rest of the FIFO, and then sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet is open on the transmit link. Receive words are ignored while ``clk_a`` is in reset. An APB access during the reset ends in its first access cycle with ``apb_pslverr``.
+     - Receive, queue manager, buffer state and registers return to their reset values (remap identity, levels, counters zero): every stored packet is lost. ``rxfc_xoff`` and ``rxfc_link_xoff`` are held high during the reset. The transmit unit finishes every burst that it has started to read from the FIFO, drops the rest of the FIFO, and then sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet is open on the transmit link. Receive words are ignored while ``clk_a`` is in reset. An APB access during the reset ends in its first access cycle with ``apb_pslverr``.
    * - ``rst_b_n`` alone
-     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. The queue manager closes, through the close-pending path, every queue that had a packet open on the link or an entry in the FIFO when it was flushed, and drops the rest of that packet up to its EOP. The receive side keeps receiving during the reset.
+     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. What the transmit FIFO and the dequeue unit hold is dropped unsent: at most the FIFO's 16 slices, counting those on their way to it, and four granted segments (two waiting, one at the link-word read and one being read from the banks). The queue manager closes, through the close-pending path, every queue that had a packet open on the link or an entry in the FIFO or the dequeue unit when it was flushed, and drops the rest of that packet up to its EOP. The receive side keeps receiving during the reset.
    * - ``presetn`` alone
      - The APB interface returns to idle. Registers held in ``clk_a`` keep their values.
 
