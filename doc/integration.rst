@@ -31,8 +31,9 @@ Clocks and resets
 
 The chip balances each PCS neighbour's clock against the block's insertion
 delay. The three resets are active low and may be asserted and released at any
-time, but each clock must run while its reset is asserted, because the
-block samples them. A reset of one domain alone is allowed in traffic. The
+time, ``presetn`` with the minimum width that the interface description gives,
+but each clock must run while its reset is asserted, because the block
+samples them. A reset of one domain alone is allowed in traffic. The
 interface description lists what each one does at the ports.
 
 Port budgets

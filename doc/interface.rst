@@ -206,11 +206,13 @@ entry is taken at each ``clk_b`` edge where ``txfc_valid`` is high.
 
 An APB access has a setup cycle (``apb_psel`` high, ``apb_penable`` low)
 and an access phase (``apb_penable`` high) that lasts until ``apb_pready`` is
-high. A normal access crosses into ``clk_a`` and back, so ``apb_pready`` rises
-between 3 and 12 ``pclk`` cycles after the access phase begins. The APB
-logic leaves its reset at the third ``pclk`` edge after ``presetn`` rises.
-An access whose setup cycle comes earlier is refused with ``apb_pslverr`` in
-its second access cycle. An access
+high. A normal access crosses into ``clk_a`` and back, so ``apb_pready`` is
+high in the 3rd to 12th access cycle, the first cycle with ``apb_penable``
+high being the 1st. A ``presetn`` pulse must span at least two ``pclk``
+rising edges. The APB logic leaves its reset at the third ``pclk`` edge after
+``presetn`` rises, and an access whose setup is sampled at that edge or later
+is served. One whose setup is sampled earlier is refused with
+``apb_pslverr``, and ``apb_pready`` is high at the fourth edge. An access
 while ``clk_a`` is in reset ends in its first access cycle with
 ``apb_pslverr``.
 
@@ -249,7 +251,7 @@ refused with ``apb_pslverr``, except to the counters.
      - ``BURST_SHORT``
      - RW
      - 32
-     - 6:0 BurstShort in bytes, a multiple of 8 from 8 to 64; written only while no packet is queued, because the transmit side reads it without a handshake
+     - 6:0 BurstShort in bytes, a multiple of 8 from 8 to 64, and a write of any other value is refused; written only while no packet is queued, because the transmit side reads it without a handshake
    * - 0x014
      - ``QUEUE_LEVELS``
      - RW
