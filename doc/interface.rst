@@ -214,7 +214,11 @@ rising edges. The APB logic leaves its reset at the third ``pclk`` edge after
 is served. One whose setup is sampled earlier is refused with
 ``apb_pslverr``, and ``apb_pready`` is high at the fourth edge. An access
 while ``clk_a`` is in reset ends in its first access cycle with
-``apb_pslverr``.
+``apb_pslverr``. An access already waiting for ``clk_a`` when ``clk_a`` is
+reset is refused with ``apb_pslverr`` once the ``pclk`` side has read the
+``clk_a`` reset status low at three edges in a row, and ``clk_a`` does not
+serve it. A ``clk_a`` reset that ended before ``clk_a`` took the request is
+read low at two edges at most, and that access is served.
 
 Registers
 ---------
@@ -251,7 +255,7 @@ refused with ``apb_pslverr``, except to the counters.
      - ``BURST_SHORT``
      - RW
      - 32
-     - 6:0 BurstShort in bytes, a multiple of 8 from 8 to 64, and a write of any other value is refused; written only while no packet is queued, because the transmit side reads it without a handshake
+     - 6:0 BurstShort in bytes, a multiple of 8 from 8 to 64, and a write of any other value is refused; written only while no packet is queued
    * - 0x014
      - ``QUEUE_LEVELS``
      - RW
@@ -335,6 +339,6 @@ Where requests meet
    * - calendar entries during a ``clk_b`` reset
      - ignored; every channel is XOFF until its entry arrives after the reset
    * - a ``clk_b`` reset during a burst at the pins
-     - ``tx_valid`` falls and the burst is cut at the pins; the queue side closes the packet with an 8-byte error burst after the reset
+     - ``tx_valid`` falls and the burst is cut at the pins; the queue side closes the packet with an 8-byte error burst after the reset, also when the cut burst carries the packet's EOP
    * - a ``clk_a`` reset while the transmit unit sends a burst
-     - every burst that the transmit unit has started to read from the FIFO is finished, the rest of the FIFO is dropped, and every channel with an open packet gets an 8-byte error burst
+     - every burst that the transmit unit has started to read from the FIFO is finished, the rest of the FIFO is dropped, and every channel with an open packet gets an 8-byte error burst while the calendar holds it XON

@@ -330,7 +330,10 @@ cycle after the burst's last data word. Words move only in cycles where
 BurstShort (``BURST_SHORT``, 32 bytes after reset, 8 to 64 in 8-byte steps) is
 kept after a short final burst: the next burst control word is sent no
 earlier than ``BURST_SHORT/8 + 1`` words after the previous burst control
-word, with idle control words in between. A one-word last slice in word 0 is
+word, with idle control words in between. The transmit unit takes a new
+value through its own synchroniser, at a ``clk_b`` edge where no burst waits
+and none is in progress. After a ``clk_a`` reset it keeps the value in force
+until the close bursts have gone, and then takes the reset value. A one-word last slice in word 0 is
 followed by the control word that ends the burst in word 1.
 
 Flow control
@@ -497,7 +500,8 @@ and released two to three cycles after the pin rises. The clock must run
 while the reset is asserted.
 
 Crossings are the transmit FIFO pointers (Gray coded), the per-channel XON
-levels, the APB request and acknowledge handshake, the reset-status signals
+levels, the APB request and acknowledge handshake, the reset-status signals,
+``BURST_SHORT`` (each bit through a two-flop synchroniser into ``clk_b``)
 and the three resets. Each crossing has a bound of 0.94 ns on its path delay.
 
 Reset of one domain alone
@@ -516,16 +520,24 @@ end every open packet when ``tx_valid`` falls.
    * - Reset
      - Effect
    * - ``rst_a_n`` alone
-     - Receive, queue manager, buffer state and registers return to their reset values (remap identity, levels, counters zero): every stored packet is lost. ``rxfc_xoff`` and ``rxfc_link_xoff`` are held high during the reset. The transmit unit finishes every burst that it has started to read from the FIFO, drops the rest of the FIFO, and then sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet is open on the transmit link. Receive words are ignored while ``clk_a`` is in reset. An APB access during the reset ends in its first access cycle with ``apb_pslverr``.
+     - Receive, queue manager, buffer state and registers return to their reset values (remap identity, levels, counters zero): every stored packet is lost. ``rxfc_xoff`` and ``rxfc_link_xoff`` are held high during the reset. The transmit unit finishes every burst that it has started to read from the FIFO, drops the rest of the FIFO, and then sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet is open on the transmit link, each while the calendar holds that channel XON. Receive words are ignored while ``clk_a`` is in reset. An APB access during the reset ends in its first access cycle with ``apb_pslverr``.
    * - ``rst_b_n`` alone
-     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. What the transmit FIFO and the dequeue unit hold is dropped unsent: at most the FIFO's 16 slices, counting those on their way to it, and four granted segments (two waiting, one at the link-word read and one being read from the banks). The queue manager closes, through the close-pending path, every queue that had a packet open on the link or an entry in the FIFO or the dequeue unit when it was flushed, and drops the rest of that packet up to its EOP. The receive side keeps receiving during the reset.
+     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. What the transmit FIFO and the dequeue unit hold is dropped unsent: at most the FIFO's 16 slices, counting those on their way to it and those in the transmit unit that have not left the pins whole, and four granted segments (two waiting, one at the link-word read and one being read from the banks). The queue manager closes, through the close-pending path, every queue that had a packet open on the link or an entry in the FIFO or the dequeue unit when it was flushed, and drops the rest of that packet up to its EOP. The receive side keeps receiving during the reset.
    * - ``presetn`` alone
      - The APB interface returns to idle. Registers held in ``clk_a`` keep their values.
 
-After a ``clk_a`` reset the close bursts go out one channel at a time,
-before any later burst. A packet whose only burst the transmit unit has read from the FIFO, but not
-yet sent, when ``clk_b`` is reset is lost whole, with no close burst and no
-count. Because the clock-crossing state can lag, the 8-byte error burst that closes a
+After a ``clk_a`` reset the close bursts go out one channel at a time, each
+before any later burst on its channel. A close waits while the calendar holds
+its channel XOFF, and the closes of other channels go on meanwhile. A FIFO
+burst on a channel that still owes its close waits for that close, and the
+FIFO behind it waits too.
+
+The transmit FIFO counts a slice as read only once it has left the pins
+whole, the last slice of a burst with the control word that carries its
+EOP_Format. A burst that a ``clk_b`` reset cuts at the pins is therefore
+closed after the reset, also when it carries its packet's EOP. A packet whose
+only burst had no word at the pins when ``clk_b`` is reset is lost whole,
+with no count, and its channel can still get a close burst. Because the clock-crossing state can lag, the 8-byte error burst that closes a
 queue after a ``clk_b`` reset can go to a channel whose packet had in fact
 been sent whole. The far end must discard an error burst without SOP on a
 channel with no open packet.
