@@ -526,9 +526,11 @@ end every open packet when ``tx_valid`` falls.
    * - ``presetn`` alone
      - The APB interface returns to idle. Registers held in ``clk_a`` keep their values.
 
-After a ``clk_a`` reset the close bursts go out one channel at a time, each
-before any later burst on its channel. A close waits while the calendar holds
-its channel XOFF, and the closes of other channels go on meanwhile. A FIFO
+After a ``clk_a`` reset the close bursts go out one channel at a time, in
+ascending channel order from channel 0, each before any later burst on its
+channel. A close waits while the calendar holds its channel XOFF, and the
+closes of other channels go on meanwhile. The sweep then comes back to the
+channels that it passed over. A FIFO
 burst on a channel that still owes its close waits for that close, and the
 FIFO behind it waits too.
 
