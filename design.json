@@ -75,7 +75,7 @@
       "+test=regs",
       "+test=xoff",
       "+test=reset_a",
-      "+test=reset_b",
+      "+test=reset_b,close_cut_b",
       "+test=closes",
       "+test=random +seed=1",
       "+test=random +seed=2"
