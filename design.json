@@ -72,7 +72,7 @@
       "+test=fullrate",
       "+test=errors",
       "+test=remap",
-      "+test=regs",
+      "+test=regs,apb_refuse_a",
       "+test=xoff",
       "+test=reset_a",
       "+test=reset_b,close_cut_b",
