@@ -74,7 +74,7 @@
       "+test=remap",
       "+test=regs,apb_refuse_a",
       "+test=xoff",
-      "+test=reset_a",
+      "+test=reset_a,burst_short_a",
       "+test=reset_b,close_cut_b",
       "+test=closes",
       "+test=random +seed=1",
