@@ -76,7 +76,7 @@
       "+test=xoff,close_xoff_a",
       "+test=reset_a,burst_short_a",
       "+test=reset_b,close_cut_b",
-      "+test=closes",
+      "+test=closes,close_once_b",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
