@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=basic",
       "+test=fullrate",
-      "+test=errors",
+      "+test=errors,lost_segment",
       "+test=remap",
       "+test=regs,apb_refuse_a",
       "+test=xoff,close_xoff_a",
