@@ -2,11 +2,20 @@ SIGNOFF_CONFIG = signoff/ilkb.toml
 SIGNOFF_JOBS  ?= 8
 PLACED_ODB     = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: rtl-floorplan rtl-si-probe picture-routed bench mutants mutant-proofs coverage function early model test-model ci picture
+.PHONY: rtl-floorplan rtl-si-probe picture-routed bench bench-nch96 mutants mutant-proofs coverage function early model test-model ci picture
 
 # testbench on the RTL, through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# the same runs on a copy of the project whose top defaults to NCH = 96, the largest accepted
+NCH96_COPY = build/nch96
+bench-nch96:
+	rm -rf $(NCH96_COPY) && mkdir -p $(NCH96_COPY)
+	git ls-files -z | xargs -0 cp --parents -t $(NCH96_COPY)
+	sed -i 's/^  parameter int NCH = 32$$/  parameter int NCH = 96/' $(NCH96_COPY)/rtl/ilkb.sv
+	grep -q '^  parameter int NCH = 96$$' $(NCH96_COPY)/rtl/ilkb.sv
+	cd $(NCH96_COPY) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
@@ -36,7 +45,7 @@ rtl-si-probe:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only rtl -D stage=$$stage --out build/signoff/rtl_si_$(SI_PROBE)
 
 # equivalence proofs of the argued mutant survivors (record m02), each script also failing on a caught mutant
-MUTANT_PROOFS = 10:90 29:4 109:96 106:99
+MUTANT_PROOFS = 10:90 29:4 108:96 105:99
 MUTANT_BUILD  = build/formal/mutants
 mutant-proofs:
 	for pair in $(MUTANT_PROOFS); do \

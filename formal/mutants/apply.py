@@ -31,7 +31,7 @@ MUTANTS = {
         ("ilkb_rx.sv", "after_fail(channel_state[index], check_remap && check_remap_hot[index])",
          "after_fail(channel_state[index], 1'b0 && check_remap_hot[index])")],
     # u_qtab.link_open[20] stuck at 0 in 'drop_decision ? link_open[queue] : !tail_eop[queue]'
-    106: [("ilkb_qtab.sv",
+    105: [("ilkb_qtab.sv",
            "link_open_after_grant = drop_decision ? link_open[queue] : !tail_eop[queue];",
            "link_open_after_grant = drop_decision ? ((queue == 20) ? 1'b0 : link_open[queue]) : !tail_eop[queue];")],
     # u_qtab.g_row[10].row_link_open inverted
@@ -39,7 +39,7 @@ MUTANTS = {
           "assign link_open[queue] = row_link_open;",
           "assign link_open[queue] = (queue == 10) ? !row_link_open : row_link_open;")],
     # row 4's clock gate: enable stuck at 1 in 'enable | reset_active'
-    109: [("ilkb_qtab.sv",
+    108: [("ilkb_qtab.sv",
            "((row_update) | (reset_active))",
            "(((queue == 4) ? 1'b1 : row_update) | (reset_active))")],
     # row 18's clock gate: open_request inverted

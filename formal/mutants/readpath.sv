@@ -46,6 +46,7 @@ module ilkb_readpath #(
   output logic           rd_valid,
   output logic [145:0]   rd_entry,
   input  logic           rd_pop,
+  input  logic [3:0]     unsent,
   output logic           a_reset_seen
 );
 
@@ -150,6 +151,7 @@ module ilkb_readpath #(
     .rd_valid     (rd_valid),
     .rd_entry     (rd_entry),
     .rd_pop       (rd_pop),
+    .unsent       (unsent),
     .a_reset_seen (a_reset_seen)
   );
 
