@@ -73,7 +73,7 @@
       "+test=errors,lost_segment",
       "+test=remap",
       "+test=regs,apb_refuse_a",
-      "+test=xoff,close_xoff_a",
+      "+test=xoff,close_xoff_a,close_order_a",
       "+test=reset_a,burst_short_a",
       "+test=reset_b,close_cut_b",
       "+test=closes,close_once_b",
