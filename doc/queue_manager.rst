@@ -207,7 +207,9 @@ before:
    link word (next, count, EOP, error) is written, because the old tail is
    still queued after step 1.
 #. Close (from ``close_apply`` or from a commit that stored nothing but ends
-   the packet).
+   the packet). A close of a packet that a flush mark is dropping and whose
+   close grant has cleared ``link_open`` sets no close-pending, because
+   that packet is already closed on the link.
 #. Flush mark (sets ``close_pending`` and ``drop``).
 
 ``ilkb_qtab`` registers the grant details for ``ilkb_deq`` at the end of the
@@ -357,7 +359,11 @@ read pipeline is cleared, no more slices are read, and every grant held or
 arriving still completes its head update and releases its segment without a
 FIFO write. Each queue with a dropped grant or a dropped entry is marked.
 With ``flush``, the queues in ``flush_queues`` are marked too, and so is
-every queue whose ``link_open`` is set.
+every queue whose ``link_open`` is set. ``flush_queues`` holds the queue of
+every FIFO entry that had not left the transmit pins whole, because
+``clk_b`` advances the read pointer that it publishes only as slices leave
+the pins (the last slice of a burst with the control word that carries its
+format).
 
 A mark sets ``close_pending`` and ``drop``. The close entry is sent first.
 Then each segment of the packet that was on the link, as far as its EOP, is
