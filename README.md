@@ -17,7 +17,41 @@ checkout of commit f7e1e4c), drawn from its GDS on M3 to M5 by
 pairs with their channels, the link memory on the south edge, and the logic
 filling the band under the banks and both ends.
 
-## Release 1.1
+## Release 1.1.1, RTL dc993ac
+
+Release 1.1.1 mends six faults that port-level tests found in the RTL of
+release 1.1, with a test for each in the testbench, and brings the
+specification, the interface description, the integration notes and the
+queue-manager description in line with the design (record d01). **It is not
+signed off, and its layout does not yet meet the clock target.**
+
+| Check | Result | Record |
+|---|---|---|
+| the six new tests on the RTL of release 1.1 (81570ea) | fail at NCH = 32 and at NCH = 96 (bench 11 of 17) | d01 |
+| testbench on dc993ac, sign-off's design, bench, coverage and mutants (commit f53e67d) | pass: 17 of 17 bench items, 100% of lines and 99.658% of branches, mutants 28 of 30 and 18 of 20 | d01, m03 |
+| testbench at NCH = 96 (`make bench-nch96`, outside CI) | 17 of 17 | d01 |
+| transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01 |
+| proofs of the mutant survivors (`make mutant-proofs`) | 10, 29 and 108 proved; 105 undecided | m03 |
+| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps (see below); sign-off runs pending | s09 |
+
+Run f8 lays out dc993ac with the flow of release 1.1 unchanged. At the tree
+stage `make check-clock` estimated `clk_a` at 331.2 ps of insertion and
+62.5 ps of skew at SS (release 1.1: 333.9 / 69.3 ps), but on the extracted
+routed wires the clock step of detailed routing read 393.4 / 153.0 ps before
+and 365.1 / 97.8 ps after its 74 Vt swaps, against 350 / 80 ps (release
+1.1: 347.4 / 91.8 ps before, 327.5 / 61.6 ps after). `clk_b` reads 221.1 /
+45.6 ps. The routed ECO then estimated setup at +6.7 ps at SS and one hold
+miss of -3.4 ps at FF before its own routing. The cause of the larger routed
+spread has not been examined yet; `make clock-compare` on the finished
+database is the next step. The release 1.1 layout below does not contain the
+mended RTL.
+
+The power and area work of release 1.2 is deferred. Its two goals in the
+locked limits (standard-cell power at most 15.9 mW, at most 54,000 placed
+cells) stand in the pending list with release 1.1's figures (17.68 mW and
+60,821 cells).
+
+## Release 1.1, RTL 81570ea
 
 Release 1.1 closes the `clk_a` skew by balancing the clock tree on the
 extracted routed wires (record c04). **Neither build is signed off**: the
@@ -71,21 +105,30 @@ Release 1.0 was commit abe51e8, from run f5 (`make signoff` of commit
 rows it missed the clock check: `clk_a` skew at SS was 91.2 ps in the frozen
 build and insertion and skew 356.8 / 93.8 ps in the ECO build.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 81570ea. Its first synthesis gave 50,701
-standard cells and 18,008.8 um2, from which the outline was derived at 52%
-utilisation and aspect 1.6 (die 246.67 x 154.17 um, core 242.35 x 149.85
-um). The outline is now fixed at those numbers. Synthesis that keeps every
-register's RTL name gives 50,252 standard cells and 17,982.0 um2 (51.9% in
-the frozen core). An RTL change needs a reason from a report, a review or a
-failing test, and names it in its commit.
+The RTL is commit dc993ac. It mends six faults that port-level tests found
+in the RTL of release 1.1 (commit 81570ea), in the close of a burst cut at
+the pins by a `clk_b` reset, the APB refusal after a short `clk_a` reset,
+the crossing of `BURST_SHORT` into `clk_b`, the closes after a `clk_a` reset
+on channels held XOFF, a second close after a `clk_b` reset, and the last
+segment of a packet cut for lack of a segment (record d01). Each fault has a
+test in the testbench that fails on 81570ea and passes on dc993ac, at NCH =
+32 and at NCH = 96. Scripts and patches of the release 1.1 layout are
+generic: every one runs on the new layout, so none is left outside the
+build.
+
+The outline was derived from the first synthesis of the RTL freeze (50,701
+standard cells and 18,008.8 um2) at 52% utilisation and aspect 1.6 (die
+246.67 x 154.17 um, core 242.35 x 149.85 um) and is fixed at those numbers.
+An RTL change needs a reason from a report, a review or a failing test, and
+names it in its commit.
 
 ## What is closed and what is open
 
 Closed: the specification with its frozen outline, clocking, scan and kit
 update, the interface description, the integration notes with the hand-off
-views, the review table, the Murphi models, the RTL (frozen), the testbench
+views, the review table, the Murphi models, the RTL, the testbench
 with its reference model, coverage and mutants (two survivors caught by a new
 run, four proved equivalent in record m02), the constraints of both modes,
 scan, the clock trees with their latency budget, leaf clock nets routed on
@@ -101,6 +144,20 @@ Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
 `clk_a` insertion delay of the frozen build at every corner, a fresh-checkout
 `make signoff` of the release flow, and the ECO's slew step inside `make eco`
 (one driver swapped in run k03).
+
+Closed for release 1.1.1 (records d01 and m03):
+
+- six RTL faults mended at dc993ac, each with a test that fails on the RTL
+  of release 1.1 and passes now, at NCH = 32 and 96; a run of the testbench
+  can name several tests, so the new tests fit in the twelve runs;
+- the specification, interface description, integration notes and
+  queue-manager description say what the mended design does, and correct
+  the five false statements and ten gaps found against release 1.1;
+- the crossing of `BURST_SHORT` is now a two-flop synchroniser in the
+  sign-off configuration, no longer a static waiver;
+- the new mutant survivor in the close sweep is caught by `close_order_a`,
+  and mutants 10, 29 and 108 are proved equivalent on the mended RTL;
+- `make bench-nch96` runs the testbench with 96 channels.
 
 Closed for release 1.1, from runs f6 and f7 and the records named:
 
@@ -127,6 +184,14 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
+- the layout of release 1.1.1 (run f8): `clk_a` insertion and skew on the
+  routed wires miss 350 / 80 ps after balancing (365.1 / 97.8 ps at SS), and
+  the cause is not yet found; both sign-off runs, the kit-update ECO on the
+  new database, the own checks and the views are not yet recorded. Release
+  1.1's layout and figures are of the old RTL.
+- the equivalence proof of mutant 105 on the mended RTL is undecided, so
+  `make mutant-proofs` stops there (record m03).
+- the power and area goals of release 1.2 are deferred (pending list).
 - `rtl` register pairing: a fault of the sign-off command (record x01, the
   same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
   in.
@@ -150,7 +215,8 @@ make signoff      # every stage to GDS, both sign-off runs, the kit-update ECO, 
 make rtl-floorplan   # the rtl check on the floorplan database, standing in for the stitched netlist
 make picture-routed ROUTED_PICTURE=runs/NAME.png   # the routed GDS drawn on M3 to M5
 make model        # Murphi models (outside CI, about five minutes)
-make mutant-proofs   # k-induction proofs of the mutant survivors (outside CI, about 40 minutes)
+make bench-nch96     # the testbench's runs with NCH = 96 (outside CI, about 3 minutes)
+make mutant-proofs   # k-induction proofs of the mutant survivors (outside CI, about 70 minutes; stops at mutant 105, record m03)
 make clock-compare   # sink arrivals at the tree stage against the routed block (after make check-clock on both)
 make clock-nets CLOCK_LEAVES="..."   # routed clock nets of named leaf branches against their estimate
 make four-state four-state-netlist scan-shift vt-mix   # the project's own checks
@@ -175,7 +241,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written. On commit c080941 it passed in 2,029 s at the lowest CPU priority while run f8's detailed routing ran beside it.
 
 ## Documents
 
