@@ -298,6 +298,18 @@ has run.
      - 50,252
      - not measured
      - s08_signoff.rst
+   * - f8
+     - dc993ac
+     - 32
+     - make signoff from a fresh checkout of commit dc993ac (the mended RTL): routed with 74 clock Vt swaps and the routed ECO; clk_a 371.4 / 101.6 ps at SS misses; frozen sign-off run partly reported when the session ended
+     - -0.9 (sign-off)
+     - -0.9
+     - -0.6 ps at FF (sign-off)
+     - 0
+     - not reported
+     - not measured
+     - not measured
+     - s09_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give

@@ -32,7 +32,7 @@ signed off, and its layout does not yet meet the clock target.**
 | testbench at NCH = 96 (`make bench-nch96`, outside CI) | 17 of 17 | d01 |
 | transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01 |
 | proofs of the mutant survivors (`make mutant-proofs`) | 10, 29 and 108 proved; 105 undecided | m03 |
-| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps (see below); sign-off runs pending | s09 |
+| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps, the frozen sign-off run misses setup by 0.9 ps, hold by 0.6 ps (functional) and 5.6 ps (shift) and VSS drop at 3.16%; the rest of both sign-off runs, the ECO and the views unfinished | s09 |
 
 Run f8 lays out dc993ac with the flow of release 1.1 unchanged. At the tree
 stage `make check-clock` estimated `clk_a` at 331.2 ps of insertion and
@@ -41,10 +41,16 @@ routed wires the clock step of detailed routing read 393.4 / 153.0 ps before
 and 365.1 / 97.8 ps after its 74 Vt swaps, against 350 / 80 ps (release
 1.1: 347.4 / 91.8 ps before, 327.5 / 61.6 ps after). `clk_b` reads 221.1 /
 45.6 ps. The routed ECO then estimated setup at +6.7 ps at SS and one hold
-miss of -3.4 ps at FF before its own routing. The cause of the larger routed
-spread has not been examined yet; `make clock-compare` on the finished
-database is the next step. The release 1.1 layout below does not contain the
-mended RTL.
+miss of -3.4 ps at FF before its own routing. On the final database `make check-clock` reads
+371.4 / 101.6 ps at SS, and `make clock-compare` puts the late sinks in the
+u_qtab row branches of rows 19, 20, 24 and 30, 31 to 80 ps later than the
+tree stage estimated (record s09). The routed ECO ended at -0.9 ps of setup
+at SS and -0.6 ps of hold at FF on sign-off's parasitics. The frozen build's
+sign-off run passed 20 checks, among them crossings with the new
+`BURST_SHORT` synchroniser, equivalence, LVS and the bench, and failed
+slack and IR drop (VSS 3.16% against 3%), before the session ended with drc,
+rtl, gatesim, mutants, goals and record unreported. The release 1.1 layout
+below does not contain the mended RTL.
 
 The power and area work of release 1.2 is deferred. Its two goals in the
 locked limits (standard-cell power at most 15.9 mW, at most 54,000 placed
@@ -184,10 +190,12 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- the layout of release 1.1.1 (run f8): `clk_a` insertion and skew on the
-  routed wires miss 350 / 80 ps after balancing (365.1 / 97.8 ps at SS), and
-  the cause is not yet found; both sign-off runs, the kit-update ECO on the
-  new database, the own checks and the views are not yet recorded. Release
+- the layout of release 1.1.1 (run f8): `clk_a` insertion and skew miss
+  350 / 80 ps (371.4 / 101.6 ps at SS, u_qtab row branches routed longer
+  than estimated), setup misses by 0.9 ps, hold by 0.6 ps (functional) and
+  5.6 ps (shift), and VSS drop reads 3.16%; the rest of the frozen sign-off
+  run, the kit-update ECO with its sign-off run, the other own checks and
+  the views are not recorded (record s09, pending list). Release
   1.1's layout and figures are of the old RTL.
 - the equivalence proof of mutant 105 on the mended RTL is undecided, so
   `make mutant-proofs` stops there (record m03).
