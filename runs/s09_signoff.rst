@@ -84,25 +84,28 @@ Timing after the routed ECO
 The routed ECO left one setup miss of -0.9 ps at SS and two hold misses of
 -0.6 ps at FF on sign-off's parasitics. Release 1.1 ended at +2.0 and +2.1 ps.
 
-Frozen build's sign-off run, as far as it ran
----------------------------------------------
-
-The frozen build's sign-off run had reported these checks by 20:33; drc,
-rtl, gatesim, mutants, goals and record had not reported when the session
-ended:
+Frozen build's sign-off run
+---------------------------
 
 ::
 
     PASS  lock, size, structure, placement, design, grid, crossings, equiv, lvs, coverage,
-          electrical, parasitics, corners, bench, power, macros, constrained, clocks, exceptions, sdc
+          electrical, parasitics, corners, bench, power, macros, constrained, clocks, exceptions, sdc,
+          gatesim (24 of 24), rtl (7 of 7), drc (3 of 3), mutants (2 of 2)
     FAIL  slack        33 of 36 items passed, 622 s
             fail setup/func/SS: -0.000885 ns (at least 0), u_deq.release_queue[0]$_SDFF_PN0_/QN to u_qtab.g_row[27].row_held_count[8]$_SDFF_PN0_/D
             fail hold/func/FF: -0.000571 ns (at least 0), u_qtab.g_row[13].row_ready_two$_SDFF_PN0_/QN to u_qtab.g_row[14].row_ready_one$_SDFF_PN0_/SI
             fail hold/shift/FF: -0.005597 ns (at least 0), scan_in[17] to u_txfifo.g_entry[14].row[129]$_DFF_P_/SI; 5 of 18860 endpoints miss
     FAIL  ir           1 of 2 items passed, 1237 s
             fail drop/VSS: 3.1579 % (at most 3), 22.1 mV at _49084_ (56.187, 66.96)
+    OPEN  goals        4 of 6 items passed
+            fail cell_power_mw: 17.794 (at most 15.9) [open: ...]
+            fail placed_cells: 61814 (at most 54000) [open: ...]
+    SIGNOFF FAIL ilkb (not signed off): 25 passed; failed: ir, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The crossings check passes with ``BURST_SHORT`` as a synchroniser (13 of
+The ``rtl`` check now passes on the stitched netlist (7 of 7), where in
+release 1.1 it failed to pair 4,389 registers (record x01), so the frozen
+build's ``tool:`` row has left the pending list. The crossings check passes with ``BURST_SHORT`` as a synchroniser (13 of
 13), and ``lock`` passes with the new locked limits. The misses stand in the
 pending list with these figures.
 

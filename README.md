@@ -32,7 +32,7 @@ signed off, and its layout does not yet meet the clock target.**
 | testbench at NCH = 96 (`make bench-nch96`, outside CI) | 17 of 17 | d01 |
 | transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01 |
 | proofs of the mutant survivors (`make mutant-proofs`) | 10, 29 and 108 proved; 105 undecided | m03 |
-| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps, the frozen sign-off run misses setup by 0.9 ps, hold by 0.6 ps (functional) and 5.6 ps (shift) and VSS drop at 3.16%; the rest of both sign-off runs, the ECO and the views unfinished | s09 |
+| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps, frozen sign-off run `SIGNOFF FAIL`, 25 passed, failed slack (setup -0.9 ps, hold -0.6 ps functional and -5.6 ps shift) and IR (VSS 3.16%), goals open; the ECO, its sign-off run and the views unfinished | s09 |
 
 Run f8 lays out dc993ac with the flow of release 1.1 unchanged. At the tree
 stage `make check-clock` estimated `clk_a` at 331.2 ps of insertion and
@@ -46,10 +46,11 @@ miss of -3.4 ps at FF before its own routing. On the final database `make check-
 u_qtab row branches of rows 19, 20, 24 and 30, 31 to 80 ps later than the
 tree stage estimated (record s09). The routed ECO ended at -0.9 ps of setup
 at SS and -0.6 ps of hold at FF on sign-off's parasitics. The frozen build's
-sign-off run passed 20 checks, among them crossings with the new
-`BURST_SHORT` synchroniser, equivalence, LVS and the bench, and failed
-slack and IR drop (VSS 3.16% against 3%), before the session ended with drc,
-rtl, gatesim, mutants, goals and record unreported. The release 1.1 layout
+sign-off run reads `SIGNOFF FAIL` with 25 checks passed, among them crossings
+with the new `BURST_SHORT` synchroniser, equivalence, LVS, DRC, gate-level
+simulation and the bench, and the `rtl` check, which now pairs every
+register of the stitched netlist. It failed slack and IR drop (VSS 3.16%
+against 3%), and the two deferred goals are open. The release 1.1 layout
 below does not contain the mended RTL.
 
 The power and area work of release 1.2 is deferred. Its two goals in the
@@ -73,7 +74,7 @@ checks of both builds. The RTL is frozen at commit 81570ea.
 
 The frozen build's sign-off run reads `SIGNOFF OPEN` with 26 items passed
 and only `rtl` open, and the ECO build's reads `SIGNOFF OPEN` with 28 items
-passed and only `rtl` open. Both `rtl` rows stand in the pending list with
+passed and only `rtl` open. Both `rtl` rows then stood in the pending list with
 the command's fault and the stand-ins.
 
 | Target | Limit | Frozen build (run f7, s08) | ECO build (run k04) |
@@ -193,16 +194,17 @@ Open:
 - the layout of release 1.1.1 (run f8): `clk_a` insertion and skew miss
   350 / 80 ps (371.4 / 101.6 ps at SS, u_qtab row branches routed longer
   than estimated), setup misses by 0.9 ps, hold by 0.6 ps (functional) and
-  5.6 ps (shift), and VSS drop reads 3.16%; the rest of the frozen sign-off
-  run, the kit-update ECO with its sign-off run, the other own checks and
-  the views are not recorded (record s09, pending list). Release
+  5.6 ps (shift), and VSS drop reads 3.16%; the kit-update ECO with its
+  sign-off run, the other own checks and the views are not recorded
+  (record s09, pending list). Release
   1.1's layout and figures are of the old RTL.
 - the equivalence proof of mutant 105 on the mended RTL is undecided, so
   `make mutant-proofs` stops there (record m03).
 - the power and area goals of release 1.2 are deferred (pending list).
-- `rtl` register pairing: a fault of the sign-off command (record x01, the
-  same result at sign-off 1.6d). `make rtl-floorplan` and equivalence stand
-  in.
+- `rtl` register pairing in the ECO build: in run f8 the frozen build's
+  `rtl` check passed 7 of 7 with stitched chains at sign-off 1.6d, so the
+  fault of record x01 no longer shows there; the ECO build's row stays until
+  its sign-off run is repeated.
 - thin margins: hold at FF is +3.0 ps (frozen) and +1.8 ps (ECO), setup at
   SS +2.0 ps in the frozen build, and the ECO build's worst signal slew is
   318.2 ps at SS against 320 ps (frozen 310 ps).
