@@ -124,3 +124,15 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # typical corner, for the clock tree check only
 export TYPICAL_LIB_FILES = $(call ilkb_timing_libs,$(TC_NLDM_LIB_FILES)) $(RAM_LIBS)
+
+# second routed ECO, before fill (flow/route_clock_eco.tcl): clock branch nets with more than
+# ILKB_CLOCK_REROUTE um of wire below the clock layers routed again, clock buffers and cells of at least
+# ILKB_RAIL_FANOUT loads moved out of the row within ILKB_RAIL_BAND um of a memory's edge, a delay buffer at each
+# scan-in port, then the clock balancing and the timing ECO again with their own margins
+export PRE_FILLCELL_TCL        = $(ILKB_ROOT)/flow/route_clock_eco.tcl
+export ILKB_CLOCK_REROUTE      = 10
+export ILKB_RAIL_BAND          = 1.1
+export ILKB_RAIL_FANOUT        = 16
+export ILKB_SCAN_IN_BUFFER     = BUFx2_ASAP7_75t_R
+export ILKB_ECO2_SETUP_MARGIN  = 8
+export ILKB_ECO2_HOLD_MARGIN   = 6

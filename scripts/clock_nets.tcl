@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # nets from the clock port down to each named leaf buffer, the leaf's own net included
 proc branch_nets {leaf} {
   set inst [$::block findInst $leaf]
+  # the database keeps the escaped brackets of bus and generate names
+  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\[ \\[ \] \\]} $leaf]] }
   if {$inst eq "NULL"} { error "clock_nets.tcl: no instance $leaf" }
   set nets [list [[$inst findITerm Y] getNet]]
   while 1 {
