@@ -21,6 +21,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ILKB_ROOT)/flow/eco.tcl
 source $::env(ILKB_ROOT)/flow/route_layers.tcl
 
+# ORFS sources this file inside a procedure, and the procedures below share these
+global reroute dbu min_clock_level
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set db [ord::get_db]
