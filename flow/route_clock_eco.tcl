@@ -149,7 +149,8 @@ foreach net $reroute {
   $net clearGuides
 }
 puts "ilkb eco2: [llength $reroute] nets routed again"
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# ORFS clears GLOBAL_ROUTE_ARGS outside its global route stage, so its default arguments are given here
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt -verbose
 detailed_route {*}$route_args
 foreach net $reroute {
   if {[$net getSigType] eq "CLOCK"} {
