@@ -12,6 +12,10 @@ module drop_invariants #(
   input logic          grant_rows,
   input logic          busy,
   input logic          eligible,
+  input logic          empty,
+  input logic          single,
+  input logic [7:0]    head,
+  input logic [7:0]    tail,
 
   input logic          info_valid,
   input logic [QW-1:0] info_queue,
@@ -86,6 +90,13 @@ module drop_invariants #(
       assert ((waiting & (waiting - 5'd1)) == 5'd0);
       assert ((waiting == 5'd0) | (busy & !grant_rows));
 
+      // single flag beside head and tail
+      assert (single == (head == tail));
+
+      // a segment grant leaves its successors queued until its resolve
+      assert ((waiting == 5'd0) | !empty);
+      assert (!empty | single);
+
       // a grant made while the packet drops carries the drop to its resolve
       assert (!(at_info & dropping) | (rest_open & info_drop));
       assert (!(at_queued0 & dropping) | (rest_open & (queued0_drop | queued0_aborted)));
@@ -110,6 +121,10 @@ bind ilkb_grantpath drop_invariants #(.QW(QW), .QUEUE(20)) queue_20_invariants (
   .grant_rows      (grant_rows[20]),
   .busy            (u_sched.busy[20]),
   .eligible        (u_sched.eligible[20]),
+  .empty           (u_qtab.g_row[20].row_empty),
+  .single          (u_qtab.g_row[20].row_single),
+  .head            (u_qtab.g_row[20].row_head),
+  .tail            (u_qtab.g_row[20].row_tail),
   .info_valid      (info_valid),
   .info_queue      (info_queue),
   .info_close      (info_close),
