@@ -125,11 +125,10 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # typical corner, for the clock tree check only
 export TYPICAL_LIB_FILES = $(call ilkb_timing_libs,$(TC_NLDM_LIB_FILES)) $(RAM_LIBS)
 
-# second routed ECO, before fill (flow/route_clock_eco.tcl): clock branch nets with more than
-# ILKB_CLOCK_REROUTE um of wire below the clock layers routed again, clock buffers and cells of at least
-# ILKB_RAIL_FANOUT loads moved out of the row within ILKB_RAIL_BAND um of a memory's edge, a delay buffer at each
-# scan-in port, then the clock balancing and the timing ECO again with their own margins
-export PRE_FILLCELL_TCL        = $(ILKB_ROOT)/flow/route_clock_eco.tcl
+# second routed ECO, after detailed routing (make route): clock branch nets with more than ILKB_CLOCK_REROUTE um
+# of wire below the clock layers routed again, clock buffers and cells of at least ILKB_RAIL_FANOUT loads moved
+# out of the row within ILKB_RAIL_BAND um of a memory's edge, a delay buffer at each scan-in port, the clock
+# balancing again, then the timing ECO with its own margins
 export ILKB_CLOCK_REROUTE      = 10
 export ILKB_RAIL_BAND          = 1.1
 export ILKB_RAIL_FANOUT        = 16

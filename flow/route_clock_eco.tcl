@@ -1,4 +1,4 @@
-# Second ECO on the routed database, before fill (PRE_FILLCELL_TCL)
+# Second ECO on the routed database, first session: clock nets, rails and scan-in ports (make route)
 #
 # 1. Clock branch nets back onto the clock layers. Detailed routing follows the guides of one global route of
 #    the whole block, and there some nets between clock buffers took M2 to M4 around the link memory and the
@@ -13,16 +13,18 @@
 # 3. One delay buffer at each scan-in port. The flow times the chains' first hold paths against a register that
 #    the SDC picked next to the mean clock arrival at the tree stage; sign-off picks it on the routed tree, and in
 #    run f8 read 5.6 ps less hold there than the flow (scan_in[17], shift mode, FF).
-# 4. The clock balancing and the timing ECO of the end of detailed routing again, with their own margins.
-# Figures are printed with the prefix 'ilkb eco2:' and 'ilkb eco:'.
+# 4. The clock balancing of the end of detailed routing again. The timing ECO follows in a session of its own
+#    (flow/route_timing_eco.tcl).
+# Figures are printed with the prefix 'ilkb eco2:'.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ILKB_ROOT)/flow/eco.tcl
 source $::env(ILKB_ROOT)/flow/route_layers.tcl
 
-# ORFS sources this file inside a procedure, and the procedures below share these
-global reroute dbu min_clock_level
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set db [ord::get_db]
@@ -149,7 +151,6 @@ foreach net $reroute {
   $net clearGuides
 }
 puts "ilkb eco2: [llength $reroute] nets routed again"
-# ORFS clears GLOBAL_ROUTE_ARGS outside its global route stage, so its default arguments are given here
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt -verbose
 detailed_route {*}$route_args
 foreach net $reroute {
@@ -158,7 +159,6 @@ foreach net $reroute {
   }
 }
 
-# 4. the clocks balanced on the new wires, then timing
+# 4. the clocks balanced on the new wires
 ilkb_routed_clock_balance 5_3_route_clock
-ilkb_routed_timing_eco 5_3_route_eco_before 5_3_route_eco_after \
-  $::env(ILKB_ECO2_SETUP_MARGIN) $::env(ILKB_ECO2_HOLD_MARGIN) $::env(ILKB_ECO_SLEW_MARGIN) $route_args
+write_db $::env(RESULTS_DIR)/5_3_route_rerouted.odb

@@ -4,10 +4,20 @@
 grt:
 	$(ORFS) grt
 
+# Detailed routing, then the second routed ECO in two sessions of its own (flow/route_clock_eco.tcl, then
+# flow/route_timing_eco.tcl), which writes the filled database in place of the flow's fill step.
 route:
+	$(ORFS) 5_2_route
+	$(MAKE) --no-print-directory $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) route
 
-final:
+$(RESULTS)/5_3_route_rerouted.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/flow/route_clock_eco.tcl RUN_LOG_NAME_STEM=5_3_route_reroute
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_3_route_rerouted.odb
+	$(ORFS) run RUN_SCRIPT=$(ILKB_ROOT)/flow/route_timing_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
+
+final: route
 	$(ORFS) finish
 
 gds:
