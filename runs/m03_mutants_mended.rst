@@ -85,14 +85,58 @@ each task on one core while run f8 routed beside them:
     [m105/proof] engine_0.induction: ##   0:01:09  Assert failed in miter: m105_invariants.sv:90.7-90.64
     [m105/proof] DONE (UNKNOWN, rc=4)
 
-The proof of mutant 105 is open. The invariant that fails is the one that a
-grant made while the packet drops carries the drop to its resolve. The mended
-queue table sets no close-pending when the receive side ends a packet that a
-flush is dropping, so the old proof's shortcut, that close-pending then
-covers the state, no longer holds, and the induction starts from a state
-where the queue is empty while a segment grant of it waits. That state is not
-reachable (a segment grant leaves its successors queued and the scheduler
-holds the queue busy until the resolve), but adding that invariant needed
-further invariants on the scheduler's eligibility, which two tries did not
-close. ``make mutant-proofs`` therefore fails at mutant 105, and mutant 105
-stands as a survivor that neither a test nor a proof settles.
+On that first try the induction started from a state where queue 20 was
+empty while a segment grant of it waited, its ready count at 1 and not
+single (head 17, tail 228), with the drop and ``rest_open`` set and
+``link_open`` clear. A close of the open packet then hit the empty queue, the
+mended queue table set no close-pending because the packet was already being
+dropped, and the next cycle held a dropping grant with ``rest_open`` clear.
+That state is not reachable, because a segment grant leaves its successors
+queued and the scheduler holds the queue busy until the resolve.
+
+Mutant 105 closed
+-----------------
+
+Three invariants on queue 20 join ``m105_invariants.sv`` (commit 5cff9fe):
+
+- the single flag equals ``head == tail`` (the RTL's own assertion, which
+  the mutant script strips with the others);
+- while a segment grant of the queue waits anywhere between the grant and
+  its resolve, the queue is not empty;
+- an empty queue is single, so every grant of an empty queue is a single or
+  a close grant.
+
+The base case of the same run checks each of them, and the property that
+states the mutant's equivalence is unchanged. ``make mutant-proofs`` in a
+clean clone of commit 5cff9fe, each task on one core beside run f9, passed
+(exit 0, 4,269 s in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Reject
+   * - 10 (reject: 90)
+     - proved by k-induction, 2,058 s
+     - 90 fails at step 17, 28 s
+   * - 29 (reject: 4)
+     - proved by k-induction, 1,546 s
+     - 4 fails at step 6, 163 s
+   * - 108 (reject: 96)
+     - proved by k-induction, 259 s
+     - 96 fails at step 1, 10 s
+   * - 105 (reject: 99)
+     - proved by k-induction, 183 s
+     - 99 fails at step 2, 15 s
+
+::
+
+    SBY 23:24:57 [build/formal/mutants/m105/proof] summary: successful proof by k-induction.
+    SBY 23:24:57 [build/formal/mutants/m105/proof] DONE (PASS, rc=0)
+    SBY 23:25:12 [build/formal/mutants/m105/reject] DONE (FAIL, rc=2)
+
+Every mutant of the mended RTL's draw that the testbench leaves is therefore
+proved equivalent: 10, 29, 105 and 108 here, 12 and 27 by the sign-off
+command itself. The sign-off command's own figures still count the first
+four as survivors.

@@ -31,7 +31,7 @@ signed off, and its layout does not yet meet the clock target.**
 | testbench on dc993ac, sign-off's design, bench, coverage and mutants (commit f53e67d) | pass: 17 of 17 bench items, 100% of lines and 99.658% of branches, mutants 28 of 30 and 18 of 20 | d01, m03 |
 | testbench at NCH = 96 (`make bench-nch96`, outside CI) | 17 of 17 | d01 |
 | transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01 |
-| proofs of the mutant survivors (`make mutant-proofs`) | 10, 29 and 108 proved; 105 undecided | m03 |
+| proofs of the mutant survivors (`make mutant-proofs`, commit 5cff9fe) | 10, 29, 105 and 108 proved by k-induction, each script rejecting a caught mutant | m03 |
 | layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps, frozen sign-off run `SIGNOFF FAIL`, 25 passed, failed slack (setup -0.9 ps, hold -0.6 ps functional and -5.6 ps shift) and IR (VSS 3.16%), goals open; the ECO, its sign-off run and the views unfinished | s09 |
 
 Run f8 lays out dc993ac with the flow of release 1.1 unchanged. At the tree
@@ -163,7 +163,8 @@ Closed for release 1.1.1 (records d01 and m03):
 - the crossing of `BURST_SHORT` is now a two-flop synchroniser in the
   sign-off configuration, no longer a static waiver;
 - the new mutant survivor in the close sweep is caught by `close_order_a`,
-  and mutants 10, 29 and 108 are proved equivalent on the mended RTL;
+  and mutants 10, 29, 105 and 108 are proved equivalent on the mended RTL
+  (`make mutant-proofs` passed on commit 5cff9fe in 4,269 s);
 - `make bench-nch96` runs the testbench with 96 channels.
 
 Closed for release 1.1, from runs f6 and f7 and the records named:
@@ -198,8 +199,6 @@ Open:
   sign-off run, the other own checks and the views are not recorded
   (record s09, pending list). Release
   1.1's layout and figures are of the old RTL.
-- the equivalence proof of mutant 105 on the mended RTL is undecided, so
-  `make mutant-proofs` stops there (record m03).
 - the power and area goals of release 1.2 are deferred (pending list).
 - `rtl` register pairing in the ECO build: in run f8 the frozen build's
   `rtl` check passed 7 of 7 with stitched chains at sign-off 1.6d, so the
@@ -226,7 +225,7 @@ make rtl-floorplan   # the rtl check on the floorplan database, standing in for 
 make picture-routed ROUTED_PICTURE=runs/NAME.png   # the routed GDS drawn on M3 to M5
 make model        # Murphi models (outside CI, about five minutes)
 make bench-nch96     # the testbench's runs with NCH = 96 (outside CI, about 3 minutes)
-make mutant-proofs   # k-induction proofs of the mutant survivors (outside CI, about 70 minutes; stops at mutant 105, record m03)
+make mutant-proofs   # k-induction proofs of the mutant survivors (outside CI, about 70 minutes)
 make clock-compare   # sink arrivals at the tree stage against the routed block (after make check-clock on both)
 make clock-nets CLOCK_LEAVES="..."   # routed clock nets of named leaf branches against their estimate
 make four-state four-state-netlist scan-shift vt-mix   # the project's own checks
