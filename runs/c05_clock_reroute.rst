@@ -88,19 +88,28 @@ miss on ``scan_in[17]`` where the flow's ECO saw its margin met.
 The stage
 ---------
 
-``flow/route_clock_eco.tcl`` runs before fill (``PRE_FILLCELL_TCL``) on the
-routed database:
+``make route`` now runs two sessions between detailed routing and fill, in
+place of the flow's fill step. ``flow/route_clock_eco.tcl`` reads the routed
+database and
 
-#. every net between clock buffers and gates with more than 10 um below M5
-   (``ILKB_CLOCK_REROUTE``) loses its wires and guides;
-#. clock buffers, and cells that drive 16 pins or more
-   (``ILKB_RAIL_FANOUT``), in the row whose edge lies within 1.1 um
-   (``ILKB_RAIL_BAND``) of a memory's lower or upper edge, move four rows
-   away, and their nets lose their wires;
-#. each scan-in port gets a BUFx2_ASAP7_75t_R next to its first load;
-#. the global router routes the nets without wires, the detailed router
-   routes them, and the clock balancing and the timing ECO of the end of
-   detailed routing run again with margins of 8 ps (setup) and 6 ps (hold).
+#. deletes the wires and guides of every net between clock buffers and
+   gates with more than 10 um below M5 (``ILKB_CLOCK_REROUTE``);
+#. moves clock buffers, and cells that drive 16 pins or more
+   (``ILKB_RAIL_FANOUT``), out of the row whose edge lies within 1.1 um
+   (``ILKB_RAIL_BAND``) of a memory's lower or upper edge, four rows away,
+   and deletes their nets' wires;
+#. puts a BUFx2_ASAP7_75t_R at each scan-in port, next to its first load;
+#. routes the nets without wires globally and in detail, balances the clocks
+   on the new wires as at the end of detailed routing, and writes
+   ``5_3_route_rerouted.odb``.
 
-On run f8's ``5_2_route.odb`` the stage picked 73 clock nets, moved 9 cells
-(among them the three above) and routed 138 nets again.
+``flow/route_timing_eco.tcl`` then reads that database, takes every net's
+guides as its global routes, runs the timing ECO of the end of detailed
+routing with margins of 8 ps (setup) and 6 ps (hold), places the fill and
+writes ``5_3_fillcell.odb``. The timing ECO runs in a session of its own
+because the resizer estimates the nets it touches from their global routes:
+in a session that had routed only the deleted nets globally, repair_design
+stopped on a net that it had no route for (RSZ-0074).
+
+On run f8's ``5_2_route.odb`` the first session picked 73 clock nets, moved
+9 cells (among them the three above) and routed 138 nets again.
