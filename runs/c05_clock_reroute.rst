@@ -113,3 +113,42 @@ stopped on a net that it had no route for (RSZ-0074).
 
 On run f8's ``5_2_route.odb`` the first session picked 73 clock nets, moved
 9 cells (among them the three above) and routed 138 nets again.
+
+Result
+------
+
+Run f9 (record s10) ran the stage on run f8's routed database. After the
+first session, 7 of the 73 picked nets kept more than 40 um below M5
+(``clknet_leaf_8_clk_a_root`` 117.2 um, ``clknet_0_u_qtab.g_row[15].row_clock``
+88.5 um), while the branch nets of rows 20 and 19 kept 3.9 and 2.4 um there. Of the nine moved cells
+seven stayed out of the row under the banks; the clock trunk buffer and
+``clkbuf_leaf_67_clk_a_root_regs`` went back into it when legalised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Run f8
+     - Run f9
+   * - ``clk_a`` before the routed balancing (insertion / skew)
+     - 393.4 / 153.0 ps
+     - 342.5 / 70.7 ps
+   * - ``clk_a``, final database, ``make check-clock``
+     - 371.4 / 101.6 ps
+     - 332.3 / 65.4 ps
+   * - ``clk_a`` at FF, final database
+     - not recorded
+     - 247.3 / 70.2 ps
+   * - VSS drop (sign-off)
+     - 3.16% (22.1 mV)
+     - 1.80% (12.6 mV)
+   * - hold, shift mode, FF (sign-off)
+     - -5.6 ps at ``scan_in[17]``
+     - +6.0 ps, not at a scan-in port
+   * - setup at SS / hold at FF, functional (sign-off)
+     - -0.9 / -0.6 ps
+     - +10.2 / +6.0 ps
+
+The worst VSS drop is still on the rail under banks 0 and 1, at the clock
+trunk buffer, but at 12.6 mV. The grid itself is unchanged: the rail at the
+memory side of that row still has no via to M5.

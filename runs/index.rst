@@ -310,6 +310,18 @@ has run.
      - not measured
      - not measured
      - s09_signoff.rst
+   * - f9
+     - dc993ac
+     - 32
+     - run f8's stages to detailed routing, then the second routed ECO of flow ff2706e (73 clock nets routed again, 9 cells moved, 24 scan-in buffers), fill, GDS, both sign-off runs (SIGNOFF OPEN, goals only), the own checks and the views
+     - +10.2 (sign-off)
+     - 0
+     - +6.0 ps at FF (sign-off)
+     - 0
+     - 0
+     - 51,009
+     - not measured
+     - s10_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give
@@ -317,9 +329,9 @@ sign-off's own slack and markers. The whole sign-off run on run r01's
 database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst that on run r03 in s03_signoff.rst and that on run r04 in s04_signoff.rst and that on run r05 in s05_signoff.rst, and that on run f2 in s06_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
 
-``signoff.csv`` holds the main figures of run s08 (rows ``ilkb``) and of the
-ECO build's sign-off run in run f7 (rows ``ilkb_eco``), written by the
-``signoff`` command under ``make signoff SIGNOFF_RECORD=--record`` on commit
-f7e1e4c in a fresh checkout; a later whole run compares its figures with them.
+``signoff.csv`` holds the main figures of run f9's two sign-off runs (rows
+``ilkb`` from the frozen build's run on commit c458d0e, rows ``ilkb_eco``
+from the ECO build's run inside ``make signoff SIGNOFF_RECORD=--record``),
+written by the ``signoff`` command (record s10).
 Run f3 (a fresh checkout of commit a4ff97b) reproduced run f2's netlists byte
 for byte and was stopped before its sign-off runs (record s07).

@@ -9,54 +9,59 @@ an FPGA, in bursts of at most 128 bytes. Registers are on APB at 100 MHz.
 The tables hold 32 channels (`NCH`), chosen from the first synthesis to bring
 the block nearest its planned 50,000 cells.
 
-![routed layout](runs/f7_final.png)
+![routed layout](runs/f9_final.png)
 
-The picture is the routed block of run f7 (`make signoff` from a fresh
-checkout of commit f7e1e4c), drawn from its GDS on M3 to M5 by
-`make picture-routed`: the eight banks along the north edge in back-to-back
-pairs with their channels, the link memory on the south edge, and the logic
-filling the band under the banks and both ends.
+The picture is the routed block of run f9 (record s10), drawn from its GDS
+on M3 to M5 by `make picture-routed`: the eight banks along the north edge
+in back-to-back pairs with their channels, the link memory on the south
+edge, and the logic filling the band under the banks and both ends.
 
 ## Release 1.1.1, RTL dc993ac
 
 Release 1.1.1 mends six faults that port-level tests found in the RTL of
 release 1.1, with a test for each in the testbench, and brings the
 specification, the interface description, the integration notes and the
-queue-manager description in line with the design (record d01). **It is not
-signed off, and its layout does not yet meet the clock target.**
+queue-manager description in line with the design (record d01). Its layout
+is run f9, with a second routed ECO (record c05). **Both builds read `SIGNOFF OPEN` with only the two deferred goals of release 1.2 open, so neither is signed off.** Every other check of both sign-off runs passes, as do the clock, Vt, scan and floorplan checks of both builds; four-state on the two final netlists timed out at its 240 s bound (see Open).
 
 | Check | Result | Record |
 |---|---|---|
 | the six new tests on the RTL of release 1.1 (81570ea) | fail at NCH = 32 and at NCH = 96 (bench 11 of 17) | d01 |
 | testbench on dc993ac, sign-off's design, bench, coverage and mutants (commit f53e67d) | pass: 17 of 17 bench items, 100% of lines and 99.658% of branches, mutants 28 of 30 and 18 of 20 | d01, m03 |
 | testbench at NCH = 96 (`make bench-nch96`, outside CI) | 17 of 17 | d01 |
-| transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01 |
+| transmit payload, lost bursts (workload run) | 63.62 Gb/s, 0, as in release 1.1 | d01, s10 |
 | proofs of the mutant survivors (`make mutant-proofs`, commit 5cff9fe) | 10, 29, 105 and 108 proved by k-induction, each script rejecting a caught mutant | m03 |
-| layout, run f8 (`make signoff SIGNOFF_RECORD=--record` in a fresh clone of dc993ac) | routed; `clk_a` misses 350 / 80 ps, frozen sign-off run `SIGNOFF FAIL`, 25 passed, failed slack (setup -0.9 ps, hold -0.6 ps functional and -5.6 ps shift) and IR (VSS 3.16%), goals open; the ECO, its sign-off run and the views unfinished | s09 |
+| layout, run f9 (`make signoff SIGNOFF_RECORD=--record`, flow ff2706e, stages to detailed routing from run f8 of dc993ac) | see the table below | s10 |
 
-Run f8 lays out dc993ac with the flow of release 1.1 unchanged. At the tree
-stage `make check-clock` estimated `clk_a` at 331.2 ps of insertion and
-62.5 ps of skew at SS (release 1.1: 333.9 / 69.3 ps), but on the extracted
-routed wires the clock step of detailed routing read 393.4 / 153.0 ps before
-and 365.1 / 97.8 ps after its 74 Vt swaps, against 350 / 80 ps (release
-1.1: 347.4 / 91.8 ps before, 327.5 / 61.6 ps after). `clk_b` reads 221.1 /
-45.6 ps. The routed ECO then estimated setup at +6.7 ps at SS and one hold
-miss of -3.4 ps at FF before its own routing. On the final database `make check-clock` reads
-371.4 / 101.6 ps at SS, and `make clock-compare` puts the late sinks in the
-u_qtab row branches of rows 19, 20, 24 and 30, 31 to 80 ps later than the
-tree stage estimated (record s09). The routed ECO ended at -0.9 ps of setup
-at SS and -0.6 ps of hold at FF on sign-off's parasitics. The frozen build's
-sign-off run reads `SIGNOFF FAIL` with 25 checks passed, among them crossings
-with the new `BURST_SHORT` synchroniser, equivalence, LVS, DRC, gate-level
-simulation and the bench, and the `rtl` check, which now pairs every
-register of the stitched netlist. It failed slack and IR drop (VSS 3.16%
-against 3%), and the two deferred goals are open. The release 1.1 layout
-below does not contain the mended RTL.
+Run f9 keeps run f8's stages up to detailed routing, whose inputs did not
+change, and runs every later stage again with the flow of commit ff2706e.
+Run f8 had missed the clock target because several nets between clock
+buffers were routed on M2 to M4 around the link memory, and its VSS drop
+came from strong cells on a rail that the core grid's M5 straps do not reach
+(record c05). The new stage after detailed routing routes those clock nets
+again on the clock layers, moves strong cells out of the row under the
+banks, puts a delay buffer at each scan-in port, balances the clocks again
+and repeats the timing ECO. The sign-off runs read the pending list of
+commit c458d0e, and the figures below come from run f9 alone.
+
+| Target | Limit | Frozen build (run f9) | ECO build (run f9) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF OPEN`, 27 passed, goals open | `SIGNOFF OPEN`, 28 passed, goals open |
+| setup at SS, functional mode (sign-off) | 0 | +10.2 ps (`clk_a`) | +6.1 ps (`clk_a`) |
+| hold, both modes, every corner (sign-off) | 0 | +6.0 ps at FF | +2.7 ps at FF |
+| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 284.5 ps at SS, 16.05 fF) | no miss (worst 308.6 ps at SS, 17.5 fF) |
+| `clk_a` insertion and skew, SRAM clock pins included (`make check-clock`, `make eco-checks`) | 350 ps and 80 ps | 332.3 / 65.4 ps at SS, 276.8 / 67.2 at TT, 247.3 / 70.2 at FF | 342.8 / 69.9 ps at SS, 286.0 / 71.8 at TT, 255.7 / 74.6 at FF |
+| `clk_b` insertion and skew | as above | 220.9 / 45.4 ps at SS, 169.3 / 36.2 at TT, 140.8 / 31.6 at FF | 222.4 / 45.9 ps at SS, 170.5 / 36.6 at TT, 141.8 / 31.9 at FF |
+| static IR drop | 3% per rail | 1.63% (VDD), 1.80% (VSS) | 1.67% (VDD), 1.85% (VSS) |
+| routing rules, GDS DRC, LVS, equivalence, gate-level simulation, crossings | pass | pass | pass |
+| netlist against the RTL (`rtl` check) | every register paired | 7 of 7 | 7 of 7 |
+| banned instances after the kit update, frozen ports and placement | 0, unchanged | not applicable | 0 banned (48 cells swapped to SLVT, nothing added, removed, resized or moved); `frozen` 6 of 6 |
+| SLVT share of cells, clock cells; scan chains; four-state after reset | the specification's rules | 6.6% SLVT; 77 SLVT and 2 RVT of 1,218 clock buffers (6.5%), 92 gates in LVT; 24 chains shift; four-state on the RTL passes, on the netlist timed out | 6.7% SLVT, same clock cells; 24 chains shift; four-state timed out |
+| power and area goals of release 1.2 | 15.9 mW, 54,000 cells | 17.762 mW, 61,926 cells (deferred) | 18.06 mW, 61,926 cells (deferred) |
 
 The power and area work of release 1.2 is deferred. Its two goals in the
 locked limits (standard-cell power at most 15.9 mW, at most 54,000 placed
-cells) stand in the pending list with release 1.1's figures (17.68 mW and
-60,821 cells).
+cells) stand in the pending list with run f9's figures.
 
 ## Release 1.1, RTL 81570ea
 
@@ -165,7 +170,14 @@ Closed for release 1.1.1 (records d01 and m03):
 - the new mutant survivor in the close sweep is caught by `close_order_a`,
   and mutants 10, 29, 105 and 108 are proved equivalent on the mended RTL
   (`make mutant-proofs` passed on commit 5cff9fe in 4,269 s);
-- `make bench-nch96` runs the testbench with 96 channels.
+- `make bench-nch96` runs the testbench with 96 channels;
+- the layout of the mended RTL (run f9, records c05 and s10): the clock
+  branch nets that detailed routing had laid on M2 to M4 are routed again
+  on the clock layers, and `clk_a` meets 350 / 80 ps at every corner in both
+  builds; setup, hold in both modes and IR drop pass in both sign-off runs;
+  the kit-update ECO swapped 48 cells and changed nothing else; `rtl`
+  passes 7 of 7 in both builds, so the ECO build's `tool:` row has left the
+  pending list.
 
 Closed for release 1.1, from runs f6 and f7 and the records named:
 
@@ -192,21 +204,22 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- the layout of release 1.1.1 (run f8): `clk_a` insertion and skew miss
-  350 / 80 ps (371.4 / 101.6 ps at SS, u_qtab row branches routed longer
-  than estimated), setup misses by 0.9 ps, hold by 0.6 ps (functional) and
-  5.6 ps (shift), and VSS drop reads 3.16%; the kit-update ECO with its
-  sign-off run, the other own checks and the views are not recorded
-  (record s09, pending list). Release
-  1.1's layout and figures are of the old RTL.
+- four-state reset simulation of the final netlists (`make four-state-netlist`
+  and the same step of `make eco-checks`) stopped at its 240 s bound in run
+  f9, in both builds, so the check failed there. The netlist now holds
+  61,926 cells. A rerun of the same script with a 900 s bound is recorded
+  in s10.
 - the power and area goals of release 1.2 are deferred (pending list).
-- `rtl` register pairing in the ECO build: in run f8 the frozen build's
-  `rtl` check passed 7 of 7 with stitched chains at sign-off 1.6d, so the
-  fault of record x01 no longer shows there; the ECO build's row stays until
-  its sign-off run is repeated.
-- thin margins: hold at FF is +3.0 ps (frozen) and +1.8 ps (ECO), setup at
-  SS +2.0 ps in the frozen build, and the ECO build's worst signal slew is
-  318.2 ps at SS against 320 ps (frozen 310 ps).
+- thin margins: hold at FF is +6.0 ps (frozen) and +2.7 ps (ECO), setup at
+  SS +6.1 ps in the ECO build, and the ECO build's worst signal slew is
+  308.6 ps at SS against 320 ps.
+- run f9 did not rebuild run f8's stages up to detailed routing, and its
+  second routed ECO took the first session's database from an earlier try
+  of the same commands (record s10), so no single fresh-checkout
+  `make signoff` has run the release flow from synthesis to sign-off.
+- the clock trunk buffer and one leaf buffer were legalised back into the
+  row under the banks, whose VSS rail has no via to M5 (record c05); IR drop
+  passes at 1.80%, but the rail itself is left as the grid builds it.
 - run f4 (commit bbf6346) stopped in detailed routing; its logs were on a
   machine that has since been replaced, so the cause cannot be examined. No
   stage of runs f6 and f7 stopped.
