@@ -169,4 +169,30 @@ added, removed, resized or moved).
 
 Four-state on the final netlists failed in both builds: the simulation ran
 past the script's 240 s bound (``four-state: MISS vvp ran past 240 s``), the
-frozen build's once more on its own at low load after the run.
+frozen build's once more on its own at low load after the run, and both again
+with a 900 s bound. The simulation of the frozen build's netlist, run directly
+for 240 s with its output kept, shows why it does not end:
+
+::
+
+    four_state: MISS tx_ctrl is x1 at 256.300 ns
+    four_state: MISS tx_data is xxxxxxxxxxxxxxxxX00000Xx00xXXxxx with tx_valid at 256.300 ns
+    four_state: MISS rxfc_link_xoff is x at 1045.451 ns
+    four_state: MISS rxfc_xoff is xxxxxxxxxxxxxxxx0000000000000000 at 1046.392 ns
+
+The transmit unit sends unknown words right after the resets, so packets
+never complete and each phase waits out its 20 us limit. The RTL passes the
+same testbench (6,403 samples, no miss), and release 1.1's netlist passed it
+in run f7. The same script on run f9's synthesised netlist (``1_synth.odb``)
+and floorplan netlist (``2_floorplan.odb``) also ran past a 300 s bound, and
+the synthesised netlist, run directly, prints the same four lines at the same
+times. The misses therefore come with the mended RTL's synthesis, not with
+the layout or either ECO. The cause has not been found.
+
+Views
+-----
+
+``make views`` wrote both builds' views, one session a corner (slow, typical,
+fast and the shift-mode constraints), with GDS, LEF, netlist and pin order.
+``make signoff`` ended with status 1, from ``four-state-netlist`` and the
+four-state step of ``eco-checks``.

@@ -22,7 +22,7 @@ Release 1.1.1 mends six faults that port-level tests found in the RTL of
 release 1.1, with a test for each in the testbench, and brings the
 specification, the interface description, the integration notes and the
 queue-manager description in line with the design (record d01). Its layout
-is run f9, with a second routed ECO (record c05). **Both builds read `SIGNOFF OPEN` with only the two deferred goals of release 1.2 open, so neither is signed off.** Every other check of both sign-off runs passes, as do the clock, Vt, scan and floorplan checks of both builds; four-state on the two final netlists timed out at its 240 s bound (see Open).
+is run f9, with a second routed ECO (record c05). **Both builds read `SIGNOFF OPEN` with only the two deferred goals of release 1.2 open, so neither is signed off.** Every other check of both sign-off runs passes, as do the clock, Vt, scan and floorplan checks of both builds. Four-state reset simulation of both final netlists fails: unknown values reach `tx_data` and `tx_ctrl` while `tx_valid` is high, and `rxfc_xoff`, after reset (see Open).
 
 | Check | Result | Record |
 |---|---|---|
@@ -56,7 +56,7 @@ commit c458d0e, and the figures below come from run f9 alone.
 | routing rules, GDS DRC, LVS, equivalence, gate-level simulation, crossings | pass | pass | pass |
 | netlist against the RTL (`rtl` check) | every register paired | 7 of 7 | 7 of 7 |
 | banned instances after the kit update, frozen ports and placement | 0, unchanged | not applicable | 0 banned (48 cells swapped to SLVT, nothing added, removed, resized or moved); `frozen` 6 of 6 |
-| SLVT share of cells, clock cells; scan chains; four-state after reset | the specification's rules | 6.6% SLVT; 77 SLVT and 2 RVT of 1,218 clock buffers (6.5%), 92 gates in LVT; 24 chains shift; four-state on the RTL passes, on the netlist timed out | 6.7% SLVT, same clock cells; 24 chains shift; four-state timed out |
+| SLVT share of cells, clock cells; scan chains; four-state after reset | the specification's rules | 6.6% SLVT; 77 SLVT and 2 RVT of 1,218 clock buffers (6.5%), 92 gates in LVT; 24 chains shift; four-state passes on the RTL, **fails on the netlist** | 6.7% SLVT, same clock cells; 24 chains shift; four-state **fails** |
 | power and area goals of release 1.2 | 15.9 mW, 54,000 cells | 17.762 mW, 61,926 cells (deferred) | 18.06 mW, 61,926 cells (deferred) |
 
 The power and area work of release 1.2 is deferred. Its two goals in the
@@ -204,11 +204,17 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- four-state reset simulation of the final netlists (`make four-state-netlist`
-  and the same step of `make eco-checks`) stopped at its 240 s bound in run
-  f9, in both builds, so the check failed there. The netlist now holds
-  61,926 cells. A rerun of the same script with a 900 s bound is recorded
-  in s10.
+- four-state reset simulation of the final netlists fails in both builds of
+  run f9. In `make signoff` it ran past its 240 s bound (once more at low
+  load, and at 900 s). Run directly for 240 s, the frozen build's netlist
+  prints `MISS tx_ctrl is x1 at 256.300 ns`, `tx_data` unknown with
+  `tx_valid` high at the same time, and `rxfc_link_xoff` and the upper half of
+  `rxfc_xoff` unknown from 1,045 ns. The RTL passes the same testbench, and
+  release 1.1's netlist passed it (run f7). The synthesised netlist of run
+  f9 (`1_synth.odb`, before scan and layout) and the floorplan netlist show
+  the same four misses, so the layout and its ECOs are not the cause; it lies
+  in the mended RTL as synthesised, or in how gates spread unknowns where
+  the RTL's conditions do not. Not yet found (record s10).
 - the power and area goals of release 1.2 are deferred (pending list).
 - thin margins: hold at FF is +6.0 ps (frozen) and +2.7 ps (ECO), setup at
   SS +6.1 ps in the ECO build, and the ECO build's worst signal slew is
