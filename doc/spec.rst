@@ -182,7 +182,7 @@ A burst is cut by its 33rd data word, by a control word with bit 63 clear,
 or by a remap change of its channel. The packet is then ended with an error,
 the rest of the burst is dropped and the channel moves to ``discard``. An
 EOP in the word that ends the rest of the burst returns the channel to
-``closed``, unless a remap change cut the burst before its first data word.
+``closed``.
 A burst with no data word, with an odd number of data words and no EOP, or
 with an unlisted EOP_Format code in the word that ends it also ends its
 packet with an error and moves the channel to ``discard``. In every case
