@@ -53,7 +53,7 @@ with ``make model`` outside CI.
    * - R7
      - A ``clk_b`` reset alone while a packet is partly sent drops the FIFO entry, and the rest of the packet goes out with a good EOP, 128 bytes short. A ``clk_a`` reset alone leaves partly sent packets open.
      - high
-     - Open-packet bits on both sides. After a ``clk_b`` reset the queue side closes affected queues through close-pending and drops the rest of the packet. After a ``clk_a`` reset the transmit side sends an error EOP on each open channel.
+     - Open-packet bits on both sides. After a ``clk_b`` reset the queue side drops the rest of the packet of each affected queue, and the transmit side, whose record of packets open at the far end survives its own reset, sends the error EOP. After a ``clk_a`` reset the transmit side sends an error EOP on each open channel.
      - ``test=reset_a``, ``test=reset_b``
    * - R8
      - A ``clk_a`` reset alone leaves registers behind a closed clock gate with their counts while the free bitmap clears, so queue 5 later sends reallocated segments.

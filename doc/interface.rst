@@ -344,6 +344,6 @@ Where requests meet
    * - calendar entries during a ``clk_b`` reset
      - ignored; every channel is XOFF until its entry arrives after the reset
    * - a ``clk_b`` reset during a burst at the pins
-     - ``tx_valid`` falls and the burst is cut at the pins; the queue side closes the packet with an 8-byte error burst after the reset, also when the cut burst carries the packet's EOP
+     - ``tx_valid`` falls and the burst is cut at the pins; the transmit unit closes the packet with an 8-byte error burst after the reset, also when the cut burst carries the packet's EOP
    * - a ``clk_a`` reset while the transmit unit sends a burst
      - every burst that the transmit unit has started to read from the FIFO is finished, the rest of the FIFO is dropped, and every channel with an open packet gets an 8-byte error burst while the calendar holds it XON

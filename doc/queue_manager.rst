@@ -370,7 +370,9 @@ Then each segment of the packet that was on the link, as far as its EOP, is
 granted and released without a FIFO write. ``drop`` is cleared at that EOP,
 or at once by the next segment grant when that segment already starts a new
 packet. A marked queue whose packet was complete gets a close entry with no
-open packet behind it, which the specification allows.
+open packet behind it. The transmit unit pops such an entry unsent, since it
+sends a close only on a channel whose packet is open on the link, and it
+sends the closes owed after a ``clk_b`` reset from its own record.
 
 Transmit FIFO entries
 ---------------------

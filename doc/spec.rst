@@ -510,8 +510,10 @@ Reset of one domain alone
 A reset of one domain alone flushes the transmit FIFO from both sides, and the
 other domain stops exchanging with it until both are out of reset. Every
 packet that was open on the transmit link is then closed, not cut silently.
-When both domains are in reset at once, no close burst is sent after the
-resets, because neither domain keeps the open packets. The far end must then
+The transmit unit records which channels have a packet open at the far end
+from the control words that have left the pins, and keeps that record through
+a ``clk_b`` reset alone. When both domains are in reset at once, the record is
+cleared and no close burst is sent after the resets. The far end must then
 end every open packet when ``tx_valid`` falls.
 
 .. list-table::
@@ -522,27 +524,27 @@ end every open packet when ``tx_valid`` falls.
    * - ``rst_a_n`` alone
      - Receive, queue manager, buffer state and registers return to their reset values (remap identity, levels, counters zero): every stored packet is lost. ``rxfc_xoff`` and ``rxfc_link_xoff`` are held high during the reset. The transmit unit finishes every burst that it has started to read from the FIFO, drops the rest of the FIFO, and then sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet is open on the transmit link, each while the calendar holds that channel XON. Receive words are ignored while ``clk_a`` is in reset. An APB access during the reset ends in its first access cycle with ``apb_pslverr``.
    * - ``rst_b_n`` alone
-     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. What the transmit FIFO and the dequeue unit hold is dropped unsent: at most the FIFO's 16 slices, counting those on their way to it and those in the transmit unit that have not left the pins whole, and four granted segments (two waiting, one at the link-word read and one being read from the banks). The queue manager closes, through the close-pending path, every queue that had a packet open on the link or an entry in the FIFO or the dequeue unit when it was flushed, and drops the rest of that packet up to its EOP. The receive side keeps receiving during the reset.
+     - The transmit unit, calendar state and FIFO read side are reset, ``tx_valid`` is low and calendar entries are ignored during the reset, and every channel is XOFF after it. What the transmit FIFO and the dequeue unit hold is dropped unsent: at most the FIFO's 16 slices, counting those on their way to it and those in the transmit unit that have not left the pins whole, and four granted segments (two waiting, one at the link-word read and one being read from the banks). The queue manager drops the rest of every packet that was open on the link or had an entry in the FIFO or the dequeue unit when it was flushed, up to its EOP, and queues a close burst for it. After the reset the transmit unit sends an 8-byte final burst with EOP_Format 0001 on every channel whose packet its record holds open at the far end, each while the calendar holds that channel XON. The receive side keeps receiving during the reset.
    * - ``presetn`` alone
      - The APB interface returns to idle. Registers held in ``clk_a`` keep their values.
 
-After a ``clk_a`` reset the close bursts go out one channel at a time, in
-ascending channel order from channel 0, each before any later burst on its
-channel. A close waits while the calendar holds its channel XOFF, and the
+After either reset the transmit unit's close bursts go out one channel at a
+time, in ascending channel order from channel 0, each before any later burst
+on its channel. A close waits while the calendar holds its channel XOFF, and the
 closes of other channels go on meanwhile. The sweep then comes back to the
 channels that it passed over. A FIFO
 burst on a channel that still owes its close waits for that close, and the
-FIFO behind it waits too.
+FIFO behind it waits too. A close burst from the queue side is sent only on a
+channel whose packet is open on the transmit link, and is dropped otherwise.
+A close owed after one reset is therefore sent once, also when the other
+domain is reset before it has left the pins.
 
 The transmit FIFO counts a slice as read only once it has left the pins
 whole, the last slice of a burst with the control word that carries its
-EOP_Format. A burst that a ``clk_b`` reset cuts at the pins is therefore
-closed after the reset, also when it carries its packet's EOP. A packet whose
-only burst had no word at the pins when ``clk_b`` is reset is lost whole,
-with no count, and its channel can still get a close burst. Because the clock-crossing state can lag, the 8-byte error burst that closes a
-queue after a ``clk_b`` reset can go to a channel whose packet had in fact
-been sent whole. The far end must discard an error burst without SOP on a
-channel with no open packet.
+EOP_Format. A burst whose control word has left the pins and whose end has
+not is closed after a ``clk_b`` reset, also when it carries its packet's EOP.
+A packet whose only burst had no word at the pins when ``clk_b`` is reset is
+lost whole, with no count and no close burst.
 
 Floorplan
 ---------

@@ -488,6 +488,7 @@ module ilkb #(
     .rd_entry     (rd_entry),
     .rd_pop       (rd_pop),
     .a_reset_seen (a_reset_seen),
+    .rst_a_status (rst_a_sync_n),
     .xon_b        (xon_b),
     .burst_short  (burst_short),
     .unsent       (unsent),

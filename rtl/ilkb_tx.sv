@@ -9,6 +9,7 @@ module ilkb_tx #(
   input  logic [145:0] rd_entry,
   output logic         rd_pop,
   input  logic         a_reset_seen,
+  input  logic         rst_a_status,
   input  logic [NCH-1:0] xon_b,
   input  logic [6:0]   burst_short,
   output logic [3:0]   unsent,
@@ -48,11 +49,19 @@ module ilkb_tx #(
   logic          in_burst;
   logic          end_pending;
   logic [3:0]    end_format;
+  logic [QW-1:0] end_channel;
   logic [3:0]    gap;
   logic [NCH-1:0] open_channels;
   logic          close_active;
   logic [QW-1:0] close_channel;
   logic          push;
+
+  // packets open at the far end, kept through a clk_b reset alone
+  logic          a_running;
+  logic          both_reset;
+  logic [NCH-1:0] far_open;
+  logic [NCH-1:0] far_next;
+  logic [NCH-1:0] far_after;
 
   // burst source, the fifo or the close sweep after a clk_a reset
   logic [NCH-1:0] close_owed;
@@ -72,12 +81,20 @@ module ilkb_tx #(
   logic [63:0]   head_word1;
 
   // a close waits for its channel's xon, and a fifo burst waits for the close of its channel
+  logic [2**QW-1:0] open_padded;
+  logic          skip_close;
+
   assign owed_padded = (2**QW)'(close_owed);
   assign xon_padded  = (2**QW)'(xon_b);
+  assign open_padded = (2**QW)'(open_channels);
   assign close_ready = owed_padded[close_channel] && xon_padded[close_channel];
   assign fifo_held   = !in_burst && owed_padded[entry_queue];
   assign use_close   = close_ready && !in_burst;
-  assign head_valid  = use_close || (rd_valid && !fifo_held);
+
+  // a queue-side close for a channel with no open packet is popped unsent
+  assign skip_close  = rd_valid && !in_burst && !use_close && !fifo_held && entry_close
+                    && !open_padded[entry_queue];
+  assign head_valid  = use_close || (rd_valid && !fifo_held && !skip_close);
   assign head_queue  = use_close ? close_channel : entry_queue;
   assign head_sop    = !use_close && !entry_close && entry_sop;
   assign head_last   = use_close || entry_last;
@@ -168,6 +185,7 @@ module ilkb_tx #(
   logic        next_in_burst;
   logic        next_end_pending;
   logic [3:0]  next_end_format;
+  logic [QW-1:0] next_end_channel;
   logic [3:0]  next_gap;
 
   always_comb begin
@@ -183,6 +201,7 @@ module ilkb_tx #(
     next_in_burst      = in_burst;
     next_end_pending   = end_pending;
     next_end_format    = end_format;
+    next_end_channel   = end_channel;
     next_gap           = gap_after_two;
 
     if (pending_count == 2'd2) begin
@@ -250,13 +269,14 @@ module ilkb_tx #(
       next_in_burst = 1'b0;
       next_end_pending = 1'b1;
       next_end_format = head_format;
+      next_end_channel = head_queue;
     end else if (start_burst) begin
       next_in_burst = 1'b1;
       next_end_pending = 1'b0;
     end
   end
 
-  assign rd_pop = push && take_head && !use_close;
+  assign rd_pop = (push && take_head && !use_close) || skip_close;
 
   // fifo slices that end in this pair: a slice ends with its last data word,
   // or, as the last of its burst, with the control word that carries its format
@@ -269,6 +289,22 @@ module ilkb_tx #(
   assign pair_completes = 2'(pending_count != 2'd0 && pending_counts)
                         + 2'(rd_pop && next_pending_count == 2'd0 && (!head_last || immediate_end))
                         + 2'(end_pending && pending_count != 2'd2 && end_counts);
+
+  // burst starts and ends in this pair, for the record of packets open at the far end.
+  // an end comes before a start in the same pair.
+  localparam int EVENT_W = 2 * QW + 3;
+
+  logic               pair_start;
+  logic               pair_end;
+  logic [QW-1:0]      pair_end_channel;
+  logic               pair_end_eop;
+  logic [EVENT_W-1:0] pair_events;
+
+  assign pair_start       = start_burst;
+  assign pair_end         = immediate_end || (end_pending && pending_count != 2'd2);
+  assign pair_end_channel = immediate_end ? head_queue : end_channel;
+  assign pair_end_eop     = immediate_end ? head_format != 4'b0000 : end_format != 4'b0000;
+  assign pair_events      = {pair_start, head_queue, pair_end, pair_end_channel, pair_end_eop};
 
   always_ff @(posedge clk_b) begin
     if (!rst_b_n) begin
@@ -290,12 +326,14 @@ module ilkb_tx #(
       in_burst      <= 1'b0;
       end_pending   <= 1'b0;
       end_format    <= 4'b0000;
+      end_channel   <= '0;
       gap           <= 4'd8;
     end else if (push) begin
       pending_count <= next_pending_count;
       in_burst      <= next_in_burst;
       end_pending   <= next_end_pending;
       end_format    <= next_end_format;
+      end_channel   <= next_end_channel;
       gap           <= next_gap;
     end
   end
@@ -331,11 +369,13 @@ module ilkb_tx #(
     end
   end
 
+  // a clk_b reset alone reloads the open packets and the owed closes from the
+  // far-end record, which only a reset of both domains clears
   always_ff @(posedge clk_b) begin
     if (!rst_b_n) begin
-      open_channels <= '0;
-      close_owed    <= '0;
-      close_active  <= 1'b0;
+      open_channels <= both_reset ? '0 : far_after;
+      close_owed    <= both_reset ? '0 : far_after;
+      close_active  <= !both_reset && |far_after;
     end else begin
       open_channels <= open_next;
       close_owed    <= owed_next;
@@ -359,7 +399,9 @@ module ilkb_tx #(
   logic         write_select;
   logic         read_select;
   logic         take_output;
-  logic [263:0] skid;
+  localparam int PAIR_W = 132 + EVENT_W;
+
+  logic [2*PAIR_W-1:0] skid;
 
   assign push        = !occupancy[1];
   assign take_output = tx_ready && occupancy != 2'd0;
@@ -382,7 +424,7 @@ module ilkb_tx #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_skid
     logic slot_clk;
-    logic [131:0] slot_pair;
+    logic [PAIR_W-1:0] slot_pair;
 
     ilkb_cg u_cg (
       .clk          (clk_b),
@@ -393,10 +435,10 @@ module ilkb_tx #(
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_pair <= {pair_completes, build_ctrl1, build_ctrl0, build_word1, build_word0};
+      slot_pair <= {pair_events, pair_completes, build_ctrl1, build_ctrl0, build_word1, build_word0};
     end
 
-    assign skid[slot*132 +: 132] = slot_pair;
+    assign skid[slot*PAIR_W +: PAIR_W] = slot_pair;
   end
 
   // crc24 over the two words of the pair leaving the skid buffer
@@ -412,8 +454,10 @@ module ilkb_tx #(
   logic [63:0] out_word1;
 
   logic [1:0]  skid_completes;
+  logic [EVENT_W-1:0] skid_events;
 
-  assign {skid_completes, skid_ctrl1, skid_ctrl0, skid_word1, skid_word0} = read_select ? skid[263:132] : skid[131:0];
+  assign {skid_events, skid_completes, skid_ctrl1, skid_ctrl0, skid_word1, skid_word0}
+    = read_select ? skid[2*PAIR_W-1:PAIR_W] : skid[PAIR_W-1:0];
 
   ilkb_crc24 u_crc_word0 (
     .crc_in  (crc_state),
@@ -470,6 +514,59 @@ module ilkb_tx #(
     end
   end
 
+  // packets open at the far end, from the control words through the pins.
+  // a pair leaves at an edge where tx_valid and tx_ready are high, the first
+  // edge of a clk_b reset included.
+  logic [EVENT_W-1:0] output_events;
+  logic               output_start;
+  logic [QW-1:0]      output_start_channel;
+  logic               output_end;
+  logic [QW-1:0]      output_end_channel;
+  logic               output_end_eop;
+
+  ilkb_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync_a_status (
+    .clk   (clk_b),
+    .rst_n (1'b1),
+    .d     (rst_a_status),
+    .q     (a_running)
+  );
+
+  assign both_reset = !rst_b_n && !a_running;
+
+  always_ff @(posedge clk_b) begin
+    if (!rst_b_n) begin
+      output_events <= '0;
+    end else if (take_output) begin
+      output_events <= skid_events;
+    end else if (tx_ready) begin
+      output_events <= '0;
+    end
+  end
+
+  assign {output_start, output_start_channel, output_end, output_end_channel, output_end_eop} = output_events;
+
+  always_comb begin
+    far_next = far_open;
+    for (int channel = 0; channel < NCH; channel++) begin
+      if (output_end && output_end_channel == QW'(channel)) begin
+        far_next[channel] = !output_end_eop;
+      end
+      if (output_start && output_start_channel == QW'(channel)) begin
+        far_next[channel] = 1'b1;
+      end
+    end
+  end
+
+  assign far_after = (tx_valid && tx_ready) ? far_next : far_open;
+
+  always_ff @(posedge clk_b) begin
+    if (both_reset) begin
+      far_open <= '0;
+    end else begin
+      far_open <= far_after;
+    end
+  end
+
   // fifo slices read but not yet through the pins. the fifo publishes its
   // read pointer only as far as this allows, so a clk_b reset flushes every
   // slice that had not left whole.
@@ -488,11 +585,11 @@ module ilkb_tx #(
       end else if (tx_ready) begin
         output_completes <= 2'd0;
       end
-      unsent <= unsent + 4'(rd_pop) - 4'(sent);
+      unsent <= unsent + 4'(rd_pop && !skip_close) - 4'(sent);
     end
   end
 
-  assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop)));
+  assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop && !skip_close)));
   assert property (@(posedge clk_b) !rst_b_n || !in_burst || pending_count == 2'd2 || rd_valid);
   assert property (@(posedge clk_b) !rst_b_n || !rd_pop || in_burst || rd_entry[136]);
   assert property (@(posedge clk_b) !rst_b_n || !(rd_pop && entry_last && entry_eop && !entry_err && !entry_close) || (rd_entry[131:128] != 4'd0 && rd_entry[131:128] <= 4'd8));

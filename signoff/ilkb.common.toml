@@ -52,6 +52,11 @@ reason = "reset-status handshake of the FIFO, coded so that one bit changes per 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rst_a.stage2"]
+reason = "clk_a reset status into clk_b through its own two-flop synchroniser, read only to tell a reset of both domains"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.acknowledge", "u_regs.clk_a_up"]
 reason = "four-phase APB request and acknowledge between pclk and clk_a, and the clk_a reset status"
 
