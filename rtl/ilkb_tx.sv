@@ -82,7 +82,9 @@ module ilkb_tx #(
 
   // a close waits for its channel's xon, and a fifo burst waits for the close of its channel
   logic [2**QW-1:0] open_padded;
+  logic          close_unwanted;
   logic          skip_close;
+  logic          builder_pop;
 
   assign owed_padded = (2**QW)'(close_owed);
   assign xon_padded  = (2**QW)'(xon_b);
@@ -91,10 +93,13 @@ module ilkb_tx #(
   assign fifo_held   = !in_burst && owed_padded[entry_queue];
   assign use_close   = close_ready && !in_burst;
 
-  // a queue-side close for a channel with no open packet is popped unsent
-  assign skip_close  = rd_valid && !in_burst && !use_close && !fifo_held && entry_close
-                    && !open_padded[entry_queue];
-  assign head_valid  = use_close || (rd_valid && !fifo_held && !skip_close);
+  // a queue-side close for a channel with no open packet is popped unsent. it
+  // counts as sent with the pair pushed beside it, so the fifo's sent count
+  // stays in order.
+  assign close_unwanted = rd_valid && !in_burst && !use_close && !fifo_held && entry_close
+                       && !open_padded[entry_queue];
+  assign skip_close     = push && close_unwanted;
+  assign head_valid     = use_close || (rd_valid && !fifo_held && !close_unwanted);
   assign head_queue  = use_close ? close_channel : entry_queue;
   assign head_sop    = !use_close && !entry_close && entry_sop;
   assign head_last   = use_close || entry_last;
@@ -276,7 +281,8 @@ module ilkb_tx #(
     end
   end
 
-  assign rd_pop = (push && take_head && !use_close) || skip_close;
+  assign builder_pop = push && take_head && !use_close;
+  assign rd_pop      = builder_pop || skip_close;
 
   // fifo slices that end in this pair: a slice ends with its last data word,
   // or, as the last of its burst, with the control word that carries its format
@@ -287,7 +293,8 @@ module ilkb_tx #(
 
   assign immediate_end  = in_burst && pending_count == 2'd0 && head_single;
   assign pair_completes = 2'(pending_count != 2'd0 && pending_counts)
-                        + 2'(rd_pop && next_pending_count == 2'd0 && (!head_last || immediate_end))
+                        + 2'(builder_pop && next_pending_count == 2'd0 && (!head_last || immediate_end))
+                        + 2'(skip_close)
                         + 2'(end_pending && pending_count != 2'd2 && end_counts);
 
   // burst starts and ends in this pair, for the record of packets open at the far end.
@@ -311,7 +318,7 @@ module ilkb_tx #(
       pending_counts <= 1'b0;
       end_counts     <= 1'b0;
     end else if (push) begin
-      pending_counts <= next_pending_count != 2'd0 && rd_pop && !head_last;
+      pending_counts <= next_pending_count != 2'd0 && builder_pop && !head_last;
       if (take_head && head_last && !immediate_end) begin
         end_counts <= !use_close;
       end else if (!next_end_pending) begin
@@ -585,11 +592,11 @@ module ilkb_tx #(
       end else if (tx_ready) begin
         output_completes <= 2'd0;
       end
-      unsent <= unsent + 4'(rd_pop && !skip_close) - 4'(sent);
+      unsent <= unsent + 4'(rd_pop) - 4'(sent);
     end
   end
 
-  assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop && !skip_close)));
+  assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop)));
   assert property (@(posedge clk_b) !rst_b_n || !in_burst || pending_count == 2'd2 || rd_valid);
   assert property (@(posedge clk_b) !rst_b_n || !rd_pop || in_burst || rd_entry[136]);
   assert property (@(posedge clk_b) !rst_b_n || !(rd_pop && entry_last && entry_eop && !entry_err && !entry_close) || (rd_entry[131:128] != 4'd0 && rd_entry[131:128] <= 4'd8));
