@@ -32,15 +32,20 @@ module ilkb_tx #(
   logic          entry_err;
   logic          entry_two_words;
   logic [3:0]    entry_last_bytes;
+  logic [17:0]   entry_tag;
 
-  assign entry_close      = rd_entry[145];
-  assign entry_queue      = rd_entry[144:138];
-  assign entry_sop        = rd_entry[137];
-  assign entry_last       = rd_entry[135];
-  assign entry_eop        = rd_entry[134];
-  assign entry_err        = rd_entry[133];
-  assign entry_two_words  = rd_entry[132];
-  assign entry_last_bytes = rd_entry[131:128];
+  // the fifo rows have no reset, so the tag reads zero without rd_valid. an
+  // unwritten row would otherwise reach the channel decodes, where gate
+  // models spread its unknown value into the close state after reset.
+  assign entry_tag        = rd_valid ? rd_entry[145:128] : '0;
+  assign entry_close      = entry_tag[17];
+  assign entry_queue      = entry_tag[16:10];
+  assign entry_sop        = entry_tag[9];
+  assign entry_last       = entry_tag[7];
+  assign entry_eop        = entry_tag[6];
+  assign entry_err        = entry_tag[5];
+  assign entry_two_words  = entry_tag[4];
+  assign entry_last_bytes = entry_tag[3:0];
 
   // word builder state
   logic [1:0]    pending_count;
@@ -598,7 +603,7 @@ module ilkb_tx #(
 
   assert property (@(posedge clk_b) !rst_b_n || (unsent <= 4'd8 && {2'd0, sent} <= unsent + 4'(rd_pop)));
   assert property (@(posedge clk_b) !rst_b_n || !in_burst || pending_count == 2'd2 || rd_valid);
-  assert property (@(posedge clk_b) !rst_b_n || !rd_pop || in_burst || rd_entry[136]);
+  assert property (@(posedge clk_b) !rst_b_n || !rd_pop || in_burst || entry_tag[8]);
   assert property (@(posedge clk_b) !rst_b_n || !(rd_pop && entry_last && entry_eop && !entry_err && !entry_close) || (rd_entry[131:128] != 4'd0 && rd_entry[131:128] <= 4'd8));
 
 endmodule
