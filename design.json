@@ -73,9 +73,9 @@
       "+test=errors,lost_segment",
       "+test=remap",
       "+test=regs,apb_refuse_a",
-      "+test=xoff,close_xoff_a,close_order_a",
-      "+test=reset_a,burst_short_a",
-      "+test=reset_b,close_cut_b",
+      "+test=xoff,close_xoff_a,close_order_a,close_owed_b_a",
+      "+test=reset_a,burst_short_a,close_owed_a_b",
+      "+test=reset_b,close_cut_b,close_owed_b_a_xon",
       "+test=closes,close_once_b",
       "+test=random +seed=1",
       "+test=random +seed=2"
