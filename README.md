@@ -11,10 +11,37 @@ the block nearest its planned 50,000 cells.
 
 ![routed layout](runs/f9_final.png)
 
-The picture is the routed block of run f9 (record s10), drawn from its GDS
-on M3 to M5 by `make picture-routed`: the eight banks along the north edge
-in back-to-back pairs with their channels, the link memory on the south
-edge, and the logic filling the band under the banks and both ends.
+The picture is the routed block of run f9 (record s10, RTL dc993ac), drawn
+from its GDS on M3 to M5 by `make picture-routed`: the eight banks along the
+north edge in back-to-back pairs with their channels, the link memory on the
+south edge, and the logic filling the band under the banks and both ends.
+
+## Release 1.1.2, RTL e938534 (not yet laid out)
+
+Release 1.1.2 mends one more fault of the reset handling and the cause of
+the four-state failure of release 1.1.1's netlists, and corrects two points
+of the documents (record d02). **Its layout has not finished, so nothing of
+this RTL is signed off.** Run f10, `make signoff SIGNOFF_RECORD=--record` in a
+fresh clone of commit 1c3d113 with an empty build folder and an empty HOME,
+started from synthesis and had not reached sign-off when this README was
+written. Every layout figure below, in the release 1.1.1 section, is run
+f9's and belongs to RTL dc993ac.
+
+| Check | Result | Record |
+|---|---|---|
+| the three new tests (`close_owed_b_a`, `close_owed_a_b`, `close_owed_b_a_xon`) on RTL dc993ac | fail at NCH = 32 and at NCH = 96 (no close burst, so the packet stays open at the far end) | d02 |
+| testbench on commit 1c3d113 (`make bench`, `make bench-nch96`) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02 |
+| coverage and mutants (`make function`, commit 1c3d113) | 100% of lines, 99.671% of branches; mutants 27 of 30 and 18 of 20 (90%, 90%) | d02 |
+| four-state reset simulation of run f10's synthesised netlist (`1_synth.odb`) | pass: 6,403 samples, no miss | d02 |
+| layout, both sign-off runs, own checks and views of this RTL | not run to the end (run f10 in progress) | |
+
+A close burst that one domain's reset left owed is now kept through a reset
+of the other domain: the transmit unit records the packets open at the far
+end from the control words that leave the pins, and keeps that record
+through its own reset, so it sends every owed close after either reset and
+drops queue-side closes for channels with no open packet. The four-state
+failure was gate-model pessimism on the transmit FIFO's unwritten rows, whose
+tag the transmit unit now reads only with `rd_valid`.
 
 ## Release 1.1.1, RTL dc993ac
 
@@ -119,14 +146,17 @@ build and insertion and skew 356.8 / 93.8 ps in the ECO build.
 
 ## RTL
 
-The RTL is commit dc993ac. It mends six faults that port-level tests found
-in the RTL of release 1.1 (commit 81570ea), in the close of a burst cut at
-the pins by a `clk_b` reset, the APB refusal after a short `clk_a` reset,
-the crossing of `BURST_SHORT` into `clk_b`, the closes after a `clk_a` reset
-on channels held XOFF, a second close after a `clk_b` reset, and the last
-segment of a packet cut for lack of a segment (record d01). Each fault has a
-test in the testbench that fails on 81570ea and passes on dc993ac, at NCH =
-32 and at NCH = 96. Scripts and patches of the release 1.1 layout are
+The RTL is commit e938534. Release 1.1.1 (commit dc993ac) mended six faults
+that port-level tests found in the RTL of release 1.1 (commit 81570ea), in
+the close of a burst cut at the pins by a `clk_b` reset, the APB refusal
+after a short `clk_a` reset, the crossing of `BURST_SHORT` into `clk_b`, the
+closes after a `clk_a` reset on channels held XOFF, a second close after a
+`clk_b` reset, and the last segment of a packet cut for lack of a segment
+(record d01). Release 1.1.2 keeps a close owed after one domain's reset
+through a reset of the other domain, and reads the FIFO entry's tag only
+with `rd_valid` (record d02). Each fault has a test in the testbench that
+fails on the RTL before its mend and passes now, at NCH = 32 and at NCH =
+96. Scripts and patches of the release 1.1 layout are
 generic: every one runs on the new layout, so none is left outside the
 build.
 
@@ -156,6 +186,19 @@ Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
 `clk_a` insertion delay of the frozen build at every corner, a fresh-checkout
 `make signoff` of the release flow, and the ECO's slew step inside `make eco`
 (one driver swapped in run k03).
+
+Closed for release 1.1.2 (record d02), on the RTL only:
+
+- a close owed after one domain's reset is sent once, also when the other
+  domain is reset before it leaves the pins, with three tests that fail on
+  dc993ac and pass now at NCH = 32 and 96;
+- the cause of the four-state failure of release 1.1.1's netlists, mended
+  in the transmit unit and passing on run f10's synthesised netlist;
+- the specification's Errors section no longer claims an exception for a
+  remap cut before the first data word, and the interface's Transfers
+  section gives the bound from which APB accesses are served again after a
+  `clk_a` reset (8 `pclk` and 3 `clk_a` cycles, 83 ns at 100 MHz), derived
+  from the reset synchroniser, the three low readings and the handshake.
 
 Closed for release 1.1.1 (records d01 and m03):
 
@@ -204,25 +247,21 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- four-state reset simulation of the final netlists fails in both builds of
-  run f9. In `make signoff` it ran past its 240 s bound (once more at low
-  load, and at 900 s). Run directly for 240 s, the frozen build's netlist
-  prints `MISS tx_ctrl is x1 at 256.300 ns`, `tx_data` unknown with
-  `tx_valid` high at the same time, and `rxfc_link_xoff` and the upper half of
-  `rxfc_xoff` unknown from 1,045 ns. The RTL passes the same testbench, and
-  release 1.1's netlist passed it (run f7). The synthesised netlist of run
-  f9 (`1_synth.odb`, before scan and layout) and the floorplan netlist show
-  the same four misses, so the layout and its ECOs are not the cause; it lies
-  in the mended RTL as synthesised, or in how gates spread unknowns where
-  the RTL's conditions do not. Not yet found (record s10).
+- the layout of RTL e938534: run f10 (`make signoff` in a fresh clone of
+  commit 1c3d113) had not finished when this README was written, so the
+  new RTL has no routed database, sign-off run, own checks on its netlists
+  or views, and is not signed off. Run f10 is also the fresh-checkout
+  `make signoff` from synthesis to sign-off that run f9 was not: run f9 kept
+  run f8's stages up to detailed routing, and its second routed ECO took its
+  first session's database from an earlier try (record s10).
+- four-state reset simulation failed on run f9's netlists (RTL dc993ac). The
+  cause, gate-model pessimism on the FIFO's unwritten rows, is mended in
+  e938534, and run f10's synthesised netlist passes (record d02). Its final
+  netlists are not yet simulated.
 - the power and area goals of release 1.2 are deferred (pending list).
-- thin margins: hold at FF is +6.0 ps (frozen) and +2.7 ps (ECO), setup at
-  SS +6.1 ps in the ECO build, and the ECO build's worst signal slew is
-  308.6 ps at SS against 320 ps.
-- run f9 did not rebuild run f8's stages up to detailed routing, and its
-  second routed ECO took the first session's database from an earlier try
-  of the same commands (record s10), so no single fresh-checkout
-  `make signoff` has run the release flow from synthesis to sign-off.
+- thin margins in run f9: hold at FF is +6.0 ps (frozen) and +2.7 ps (ECO),
+  setup at SS +6.1 ps in the ECO build, and the ECO build's worst signal
+  slew is 308.6 ps at SS against 320 ps.
 - the clock trunk buffer and one leaf buffer were legalised back into the
   row under the banks, whose VSS rail has no via to M5 (record c05); IR drop
   passes at 1.80%, but the rail itself is left as the grid builds it.
