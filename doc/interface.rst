@@ -219,9 +219,9 @@ reset is refused with ``apb_pslverr`` once the ``pclk`` side has read the
 ``clk_a`` reset status low at three edges in a row, and ``clk_a`` does not
 serve it. A ``clk_a`` reset that ended before ``clk_a`` took the request is
 read low at two edges at most, and that access is served. An access whose
-setup is sampled 8 ``pclk`` cycles and 3 ``clk_a`` cycles (83 ns at 100 MHz)
+setup is sampled 8 ``pclk`` cycles and 4 ``clk_a`` cycles (84 ns at 100 MHz)
 or more after ``rst_a_n`` rises is served: the reset status falls at the
-latest 3 ``clk_a`` cycles after ``rst_a_n`` falls, an access waiting then is
+latest 4 ``clk_a`` cycles after ``rst_a_n`` falls, an access waiting then is
 refused at the latest 5 ``pclk`` cycles later, and the status is read high 3
 ``pclk`` cycles after that refusal.
 

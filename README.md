@@ -197,7 +197,7 @@ Closed for release 1.1.2 (record d02), on the RTL only:
 - the specification's Errors section no longer claims an exception for a
   remap cut before the first data word, and the interface's Transfers
   section gives the bound from which APB accesses are served again after a
-  `clk_a` reset (8 `pclk` and 3 `clk_a` cycles, 83 ns at 100 MHz), derived
+  `clk_a` reset (8 `pclk` and 4 `clk_a` cycles, 84 ns at 100 MHz), derived
   from the reset synchroniser, the three low readings and the handshake.
 
 Closed for release 1.1.1 (records d01 and m03):
