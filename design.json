@@ -76,7 +76,7 @@
       "+test=xoff,close_xoff_a,close_order_a,close_owed_b_a",
       "+test=reset_a,burst_short_a,close_owed_a_b",
       "+test=reset_b,close_cut_b,close_owed_b_a_xon",
-      "+test=closes,close_once_b",
+      "+test=closes,close_once_b,start_held_b",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
