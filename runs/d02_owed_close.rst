@@ -101,4 +101,21 @@ of the OR that adds channel 2, as survivor 29 did), and the caught mutants that 
 scripts reject (90, 4, 96 and 99) kept their numbers. ``make mutant-proofs``
 keeps the labels of record m03. It was not run again, because none of the
 modules that its scripts read changed. Mutant 24 is new: the transmit unit's
-``output_events`` without its ``clk_b`` reset.
+``output_events`` without its ``clk_b`` reset. With ``tx_ready`` low through
+a whole ``clk_b`` reset, a burst start held in the output register is then
+taken into the far-end record after the reset as if it had left the pins,
+and a second ``clk_b`` reset sends a stray close on that channel. The test
+``start_held_b`` (run ``closes``) holds a packet's SOP control word at the
+pins through a ``clk_b`` reset, releases ``tx_ready`` 0 to 24 cycles after
+``tx_valid`` returns, and expects the packet lost whole with no close, also
+after a second ``clk_b`` reset. On a copy of the RTL with the mutant put in
+by hand it fails at both sizes, and it passes on the RTL. ``make function``
+on commit 1ff1839 (5 jobs, 540 s for the mutants) then reads 28 of 30 and 18
+of 20 caught, mutant 24 caught by ``test=closes,close_once_b,start_held_b``,
+with 100% of lines and 99.671% of branches covered; the survivors are 10, 30,
+106 and 109.
+
+::
+
+    NCH = 32  BENCH FAIL at 38457.497 ns: channel 31: burst without SOP on a closed channel
+    NCH = 96  BENCH FAIL at 78759.577 ns: channel 95: burst without SOP on a closed channel

@@ -30,8 +30,8 @@ f9's and belongs to RTL dc993ac.
 | Check | Result | Record |
 |---|---|---|
 | the three new tests (`close_owed_b_a`, `close_owed_a_b`, `close_owed_b_a_xon`) on RTL dc993ac | fail at NCH = 32 and at NCH = 96 (no close burst, so the packet stays open at the far end) | d02 |
-| testbench on commit 1c3d113 (`make bench`, `make bench-nch96`) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02 |
-| coverage and mutants (`make function`, commit 1c3d113) | 100% of lines, 99.671% of branches; mutants 27 of 30 and 18 of 20 (90%, 90%) | d02 |
+| testbench on commit 1ff1839 (`make bench`, `make bench-nch96`) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02 |
+| coverage and mutants (`make function`, commit 1ff1839) | 100% of lines, 99.671% of branches; mutants 28 of 30 and 18 of 20; the new survivor of this RTL is caught by `start_held_b`, and the other four are the survivors that record m03 proves equivalent | d02 |
 | four-state reset simulation of run f10's synthesised netlist (`1_synth.odb`) | pass: 6,403 samples, no miss | d02 |
 | layout, both sign-off runs, own checks and views of this RTL | not run to the end (run f10 in progress) | |
 
@@ -194,6 +194,8 @@ Closed for release 1.1.2 (record d02), on the RTL only:
   dc993ac and pass now at NCH = 32 and 96;
 - the cause of the four-state failure of release 1.1.1's netlists, mended
   in the transmit unit and passing on run f10's synthesised netlist;
+- the mutant that the new RTL adds to the draw survives no longer: the test
+  `start_held_b` catches it;
 - the specification's Errors section no longer claims an exception for a
   remap cut before the first data word, and the interface's Transfers
   section gives the bound from which APB accesses are served again after a
