@@ -99,8 +99,10 @@ The RTL change gives a new draw (``make function``, commit 1c3d113, 5 jobs,
 ``ilkb_qtab`` and ``ilkb_cg``; in the mutated netlist mutant 30 masks bit 1
 of the OR that adds channel 2, as survivor 29 did), and the caught mutants that their proof
 scripts reject (90, 4, 96 and 99) kept their numbers. ``make mutant-proofs``
-keeps the labels of record m03. It was not run again, because none of the
-modules that its scripts read changed. Mutant 24 is new: the transmit unit's
+keeps the labels of record m03, since none of the modules that its scripts
+read changed. It passed again on commit a6bd459 in 4,228 s (at low priority
+beside run f10's detailed routing): every proof holds and every script
+rejects its caught mutant. Mutant 24 is new: the transmit unit's
 ``output_events`` without its ``clk_b`` reset. With ``tx_ready`` low through
 a whole ``clk_b`` reset, a burst start held in the output register is then
 taken into the far-end record after the reset as if it had left the pins,

@@ -31,7 +31,7 @@ f9's and belongs to RTL dc993ac.
 |---|---|---|
 | the three new tests (`close_owed_b_a`, `close_owed_a_b`, `close_owed_b_a_xon`) on RTL dc993ac | fail at NCH = 32 and at NCH = 96 (no close burst, so the packet stays open at the far end) | d02 |
 | testbench on commit 1ff1839 (`make bench`, `make bench-nch96`) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02 |
-| coverage and mutants (`make function`, commit 1ff1839) | 100% of lines, 99.671% of branches; mutants 28 of 30 and 18 of 20; the new survivor of this RTL is caught by `start_held_b`, and the other four are the survivors that record m03 proves equivalent | d02 |
+| coverage and mutants (`make function`, commit 1ff1839) | 100% of lines, 99.671% of branches; mutants 28 of 30 and 18 of 20; the new survivor of this RTL is caught by `start_held_b`, and the other four are the survivors that record m03 proves equivalent (`make mutant-proofs` passed again on a6bd459 in 4,228 s) | d02 |
 | four-state reset simulation of run f10's synthesised netlist (`1_synth.odb`) | pass: 6,403 samples, no miss | d02 |
 | layout, both sign-off runs, own checks and views of this RTL | not run to the end (run f10 in progress) | |
 
