@@ -322,6 +322,18 @@ has run.
      - 51,009
      - not measured
      - s10_signoff.rst
+   * - f10
+     - e938534 (clone of 1c3d113)
+     - 32
+     - ``make signoff`` from synthesis in a fresh clone; detailed routing with its routed ECO (5_2_route, 2 h 48 min) done, stopped in the second routed ECO's first session by the end of the working session
+     - +3.9 (flow, after the routed ECO on sign-off's parasitics)
+     - 0
+     - +3.1 ps at FF (flow)
+     - 0
+     - 0
+     - 51,183
+     - not measured
+     - d02_owed_close.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give
