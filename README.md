@@ -26,7 +26,7 @@ fresh clone of commit 1c3d113 with an empty build folder and an empty HOME,
 started from synthesis and had not reached sign-off when this README was
 written: it had finished detailed routing with its routed ECO (no routing
 violation, flow setup +3.9 ps at SS and hold +3.1 ps at FF on sign-off's
-parasitics, `clk_a` balanced to 327.9 / 66.1 ps at SS, 61,491 cells) and
+parasitics, `clk_a` at 327.9 / 66.1 ps at SS in the flow's own balancing, 61,491 cells) and
 was in the second routed ECO when the working session ended, which stops
 every run (runs/index.rst, row f10). Every layout figure below, in the
 release 1.1.1 section, is run f9's and belongs to RTL dc993ac.
