@@ -135,3 +135,6 @@ export ILKB_RAIL_FANOUT        = 16
 export ILKB_SCAN_IN_BUFFER     = BUFx2_ASAP7_75t_R
 export ILKB_ECO2_SETUP_MARGIN  = 8
 export ILKB_ECO2_HOLD_MARGIN   = 6
+# pins whose nets the second routed ECO routes again too, since detailed routing found no access point on them
+# (flow/route_clock_eco.tcl); '$$' is make's '$'
+export ILKB_ECO2_EXTRA_PINS    = u_buf.read_data\[87\]$$_DFF_P_/SE

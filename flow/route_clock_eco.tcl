@@ -144,15 +144,59 @@ foreach inst [concat $moved $new_cells] {
   foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { ilkb_reroute [$iterm getNet] } }
 }
 
+# Pins whose nets are routed again too. The detailed router of an ECO can stop with DRT-1231 (a pin without
+# access point) on a pin of a net that the ECO did not touch, once the new wires run near it; routed again from
+# a guide of its own, such a net gets its access. ILKB_ECO2_EXTRA_PINS names such pins (instance/pin, as in
+# the router's message); detailed routing stopped so in run f10 at u_buf.read_data[87]'s SE pin, beside a
+# moved clock buffer. A stop on a further pin is handled the same way inside the session: the pins that the
+# router names in this session's log lose their nets' wires, and both routers run again, at most three times.
+proc ilkb_pin_net {pin} {
+  set slash [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "route_clock_eco.tcl: no instance for pin $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_clock_eco.tcl: no net on pin $pin" }
+  return [$iterm getNet]
+}
+if {[info exists ::env(ILKB_ECO2_EXTRA_PINS)]} {
+  foreach pin [regexp -all -inline {\S+} $::env(ILKB_ECO2_EXTRA_PINS)] {
+    set net [ilkb_pin_net $pin]
+    puts "ilkb eco2: pin $pin, net [$net getName], routed again"
+    ilkb_reroute $net
+  }
+}
+
 # the chosen nets lose their wires and guides, and the global router, which leaves routed nets alone, routes
 # only them, with the rest of the block in place
-foreach net $reroute {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  $net clearGuides
+proc ilkb_unroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
+  }
 }
+ilkb_unroute $reroute
 puts "ilkb eco2: [llength $reroute] nets routed again"
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt -verbose
-detailed_route {*}$route_args
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set pins_seen {}
+for {set try 1} {1} {incr try} {
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt -verbose
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$message ne "DRT-1231" || $try == 4} { error "route_clock_eco.tcl: detailed routing stopped ($message, try $try)" }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  set new_nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {$pin in $pins_seen} continue
+    lappend pins_seen $pin
+    set net [ilkb_pin_net $pin]
+    lappend new_nets $net
+    ilkb_reroute $net
+    puts "ilkb eco2: try $try stopped at pin $pin without access point; net [$net getName] routed again"
+  }
+  if {![llength $new_nets]} { error "route_clock_eco.tcl: DRT-1231 names no new pin in $route_log" }
+  ilkb_unroute $new_nets
+}
 foreach net $reroute {
   if {[$net getSigType] eq "CLOCK"} {
     puts [format "ilkb eco2: clock net %s now has %.1f um below %s" [$net getName] [low_wire $net] $::env(MIN_CLK_ROUTING_LAYER)]
