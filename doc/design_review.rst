@@ -84,7 +84,7 @@ with ``make model`` outside CI.
      - About 2,400 ``clk_a`` flops sit 320 um from the ``clk_a`` pin. At the platform's default clock-wire resistance the trunk takes 217 ps and the leaves 130 ps more, at the 350 ps cap.
      - medium
      - Clock wires on M5 and above, a large-buffer trunk along the band, the FIFO storage and read select short of the east edge, balancing on the extracted routed wires, and a frozen aim of 335 ps.
-     - ``make check-clock`` on the routed database at every corner, with the latency budget of the latest sink (run f7, with the clock balanced on the routed wires: 327.4 ps and 60.9 ps for ``clk_a`` at the slow corner, 264.2 / 56.1 ps at TT, 230.7 / 57.1 ps at FF; run f5 read 347.1 ps and 91.2 ps, run f2 385.3 ps and 105.9 ps)
+     - ``make check-clock`` on the routed database at every corner, with the latency budget of the latest sink (run f10, with the clock balanced on the routed wires: 326.3 ps and 65.5 ps for ``clk_a`` at the slow corner, 263.7 / 63.6 ps at TT, 234.1 / 68.8 ps at FF; run f5 read 347.1 ps and 91.2 ps, run f2 385.3 ps and 105.9 ps)
    * - S1
      - Packets are open on channels 3, 5 and 7. A control word ends a burst on 3 and opens a burst on 5, and one bit error turns its channel field into 7. The CRC24 failure marks only channel 3, the burst lands in 7's packet, and its own CRC24 passes.
      - high

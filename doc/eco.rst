@@ -14,53 +14,52 @@ The change is taken as an ECO on a copy of the frozen routed database, in
 the build variant ``eco``, as the specification allows: Vt swaps of like
 cells, with every wire, fill cell, pin and clock-tree cell left in place. The
 frozen build holds no banned cell, because its flow bans both families
-already, so the ECO's work is the timing at the new capacitance. In run k04,
-the ECO inside run f7's ``make signoff`` (commit f7e1e4c), the frozen
-database read -21.5 ps of setup at SS on 27 endpoints at the updated rules.
-Thirty-eight cells on those paths were swapped to SLVT, and the slew step
-swapped one more driver (``_52433_``) whose pin was over its limit. No net
-was routed again.
+already, so the ECO's work is the timing at the new capacitance. In run f10,
+one ``make signoff`` of RTL e938534 (flow commit 94731df from the second
+routed ECO on), the frozen database read -17.1 ps of setup at SS on 27
+endpoints at the updated rules. Forty-seven cells on those paths were
+swapped to SLVT, which gave +5.4 ps at the flow's own timing; no pin was
+over its slew limit, so the slew step swapped nothing, and no net was routed
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen build (run f7)
-     - ECO build (run k04)
+     - Frozen build (run f10)
+     - ECO build (run f10)
    * - instances added, removed, resized, moved
      - not applicable
-     - 0 added, 0 removed, 0 resized, 39 swapped (13 LVT and 26 RVT to SLVT), 0 moved
+     - 0 added, 0 removed, 0 resized, 47 swapped (16 LVT and 31 RVT to SLVT), 0 moved
    * - banned instances
      - 0
      - 0
-   * - setup at SS, TT, FF, ``clk_a``, functional mode
-     - +2.0, +241.5, +343.7 ps
-     - +5.4, +252.5, +337.3 ps
-   * - setup at SS, TT, FF, ``clk_b``, functional mode
-     - +91.7, +275.6, +353.5 ps
-     - +74.4, +270.0, +349.5 ps
-   * - hold at SS, TT, FF, ``clk_a``, both modes
-     - +7.2, +6.3, +3.0 ps
-     - +8.5, +7.6, +1.8 ps
-   * - hold at SS, TT, FF, ``clk_b``, both modes
-     - +21.0, +10.6, +5.1 ps
-     - +20.8, +10.4, +5.0 ps
+   * - setup at SS, TT, FF, functional mode
+     - +7.7, +216.2, +314.6 ps
+     - +5.4, +212.2, +309.1 ps
+   * - setup at SS, TT, FF, shift mode
+     - +56.3, +280.9, +399.9 ps
+     - +42.5, +271.1, +391.8 ps
+   * - hold at SS, TT, FF, both modes
+     - +6.6, +5.9, +4.5 ps
+     - +7.1, +6.4, +4.2 ps
+   * - worst signal slew, SS
+     - 287.5 ps
+     - 314.0 ps (limit 320 ps)
    * - ``clk_a`` insertion and skew at SS, TT, FF
-     - 327.4 / 60.9, 264.2 / 56.1, 230.7 / 57.1 ps
-     - 335.9 / 62.5, 271.5 / 58.6, 236.9 / 59.3 ps
+     - 326.3 / 65.5, 263.7 / 63.6, 234.1 / 68.8 ps
+     - 335.6 / 69.8, 270.3 / 66.2, 240.2 / 71.6 ps
    * - ``clk_b`` insertion and skew at SS, TT, FF
-     - 225.3 / 52.5, 174.0 / 45.6, 145.5 / 43.0 ps
-     - 227.2 / 53.1, 175.4 / 46.1, 146.7 / 43.4 ps
+     - 223.8 / 52.9, 172.1 / 41.2, 143.8 / 34.9 ps
+     - 225.2 / 53.1, 173.1 / 41.4, 144.6 / 35.0 ps
 
-Shift-mode setup has more than 4.2 ns of slack at every corner in both
-builds. The frozen column is the frozen build's sign-off run s08 and
-``make check-clock`` at the old capacitance. The ECO column is the ECO
-build's sign-off timing and ``make eco-checks`` at the updated capacitance.
-Instance counts come from ``scripts/eco_diff.py``, which compares the two
-final databases inside ``make eco-checks``. Every figure comes from run f7,
-one ``make signoff`` on commit f7e1e4c. Figures at SS and FF that touch an
-SRAM pin rest on the SRAMs' typical-only timing view.
+The frozen column is the frozen build's sign-off run and ``make check-clock``
+at the old capacitance. The ECO column is the ECO build's sign-off run and
+``make eco-checks`` at the updated capacitance. Instance counts come from
+``scripts/eco_diff.py``, which compares the two final databases inside
+``make eco-checks``. Every figure comes from run f10 (record s11). Figures
+at SS and FF that touch an SRAM pin rest on the SRAMs' typical-only timing
+view.
 
-The ECO build keeps the ``rtl`` check's pairing fault with stitched chains,
-which stands in the pending list. Not run: a second ECO round with buffers,
-and the kit update's effect on the SRAMs, whose views are unchanged.
+Not run: a second ECO round with buffers, and the kit update's effect on the
+SRAMs, whose views are unchanged.

@@ -325,15 +325,15 @@ has run.
    * - f10
      - e938534 (clone of 1c3d113)
      - 32
-     - ``make signoff`` from synthesis in a fresh clone; detailed routing with its routed ECO (5_2_route, 2 h 48 min) done, stopped in the second routed ECO's first session by the end of the working session
-     - +3.9 (flow, after the routed ECO on sign-off's parasitics)
+     - ``make signoff`` from synthesis in a fresh clone, resumed twice (end of a working session; DRT-1231 in the second routed ECO, mended at 94731df): 61 clock nets routed again, 10 cells moved, 24 scan-in buffers, fill, GDS, both sign-off runs (SIGNOFF OPEN, goals only), the own checks and the views
+     - +7.7 (sign-off)
      - 0
-     - +3.1 ps at FF (flow)
+     - +4.5 ps at FF (sign-off)
      - 0
      - 0
-     - 51,183
-     - not measured
-     - d02_owed_close.rst
+     - 51,174
+     - 20,216
+     - s11_signoff.rst
 
 clk_b and pclk met setup in every run. Run r01's slack is from the
 extracted routed database, one corner per session; runs r02 and later give
@@ -341,9 +341,8 @@ sign-off's own slack and markers. The whole sign-off run on run r01's
 database is recorded in s01_signoff.rst, that on run r02 in s02_signoff.rst that on run r03 in s03_signoff.rst and that on run r04 in s04_signoff.rst and that on run r05 in s05_signoff.rst, and that on run f2 in s06_signoff.rst. Design area counts the nine macros
 (11,587 um2) and the standard cells.
 
-``signoff.csv`` holds the main figures of run f9's two sign-off runs (rows
-``ilkb`` from the frozen build's run on commit c458d0e, rows ``ilkb_eco``
-from the ECO build's run inside ``make signoff SIGNOFF_RECORD=--record``),
-written by the ``signoff`` command (record s10).
+``signoff.csv`` holds the main figures of run f10's two sign-off runs (rows
+``ilkb`` and ``ilkb_eco``, both inside ``make signoff SIGNOFF_RECORD=--record``
+on commit 94731df), written by the ``signoff`` command (record s11).
 Run f3 (a fresh checkout of commit a4ff97b) reproduced run f2's netlists byte
 for byte and was stopped before its sign-off runs (record s07).

@@ -9,35 +9,57 @@ an FPGA, in bursts of at most 128 bytes. Registers are on APB at 100 MHz.
 The tables hold 32 channels (`NCH`), chosen from the first synthesis to bring
 the block nearest its planned 50,000 cells.
 
-![routed layout](runs/f9_final.png)
+![routed layout](runs/f10_final.png)
 
-The picture is the routed block of run f9 (record s10, RTL dc993ac), drawn
+The picture is the routed block of run f10 (record s11, RTL e938534), drawn
 from its GDS on M3 to M5 by `make picture-routed`: the eight banks along the
 north edge in back-to-back pairs with their channels, the link memory on the
 south edge, and the logic filling the band under the banks and both ends.
 
-## Release 1.1.2, RTL e938534 (not yet laid out)
+## Release 1.1.2, RTL e938534, run f10
 
 Release 1.1.2 mends one more fault of the reset handling and the cause of
 the four-state failure of release 1.1.1's netlists, and corrects two points
-of the documents (record d02). **Its layout has not finished, so nothing of
-this RTL is signed off.** Run f10, `make signoff SIGNOFF_RECORD=--record` in a
-fresh clone of commit 1c3d113 with an empty build folder and an empty HOME,
-started from synthesis and had not reached sign-off when this README was
-written: it had finished detailed routing with its routed ECO (no routing
-violation, flow setup +3.9 ps at SS and hold +3.1 ps at FF on sign-off's
-parasitics, `clk_a` at 327.9 / 66.1 ps at SS in the flow's own balancing, 61,491 cells) and
-was in the second routed ECO when the working session ended, which stops
-every run (runs/index.rst, row f10). Every layout figure below, in the
-release 1.1.1 section, is run f9's and belongs to RTL dc993ac.
+of the documents (record d02). Its layout is run f10 (record s11).
+**Both builds read `SIGNOFF OPEN` with only the two deferred goals of
+release 1.2 open, so neither is signed off.** Every other check of both
+sign-off runs passes, as do the clock, Vt, scan, four-state and floorplan
+checks of both builds.
+
+Run f10 is `make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit
+1c3d113 with an empty build folder and an empty HOME, from synthesis to the
+views. It stopped twice and was started again in the same clone, each time
+with every finished stage kept: once at the end of a working session, and
+once when detailed routing in the second routed ECO stopped on a pin without
+access point. Commit 94731df mends that stage (its nets are routed again),
+and every stage from the second routed ECO on, both sign-off runs, the own
+checks and the views ran on 94731df. The stages up to detailed routing ran on
+1c3d113; nothing that they read changed between the two commits. A rebuild
+of run f10 therefore takes commit 94731df. The figures below come from run
+f10 alone.
 
 | Check | Result | Record |
 |---|---|---|
 | the three new tests (`close_owed_b_a`, `close_owed_a_b`, `close_owed_b_a_xon`) on RTL dc993ac | fail at NCH = 32 and at NCH = 96 (no close burst, so the packet stays open at the far end) | d02 |
-| testbench on commit 1ff1839 (`make bench`, `make bench-nch96`) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02 |
-| coverage and mutants (`make function`, commit 1ff1839) | 100% of lines, 99.671% of branches; mutants 28 of 30 and 18 of 20; the new survivor of this RTL is caught by `start_held_b`, and the other four are the survivors that record m03 proves equivalent (`make mutant-proofs` passed again on a6bd459 in 4,228 s) | d02 |
-| four-state reset simulation of run f10's synthesised netlist (`1_synth.odb`) | pass: 6,403 samples, no miss | d02 |
-| layout, both sign-off runs, own checks and views of this RTL | not run to the end (run f10 in progress) | |
+| testbench (`make bench`, `make bench-nch96`, commit 1ff1839; sign-off's `bench` in run f10) | 17 of 17 at NCH = 32 and at NCH = 96; 63.62 Gb/s, no lost burst | d02, s11 |
+| coverage and mutants (`make function`, commit 1ff1839; sign-off in run f10) | 100% of lines, 99.671% of branches; mutants 28 of 30 and 18 of 20; the new survivor of this RTL is caught by `start_held_b`, and the other four are the survivors that record m03 proves equivalent (`make mutant-proofs` passed again on a6bd459 in 4,228 s) | d02, s11 |
+| four-state reset simulation (`make four-state four-state-netlist`, `make eco-checks`) | pass on the RTL and on both final netlists: 6,403 samples, no miss | s11 |
+
+| Target | Limit | Frozen build (run f10) | ECO build (run f10) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF OPEN`, 27 passed, goals open | `SIGNOFF OPEN`, 28 passed, goals open |
+| setup at SS, functional mode (sign-off) | 0 | +7.7 ps (`clk_a`) | +5.4 ps (`clk_a`) |
+| hold, both modes, every corner (sign-off) | 0 | +4.5 ps at FF | +4.2 ps at FF |
+| signal slew and capacitance, every corner | Liberty's limits | no miss (worst 287.5 ps at SS, 12.99 fF) | no miss (worst 314.0 ps at SS, 14.11 fF) |
+| `clk_a` insertion and skew, SRAM clock pins included (`make check-clock`, `make eco-checks`) | 350 ps and 80 ps | 326.3 / 65.5 ps at SS, 263.7 / 63.6 at TT, 234.1 / 68.8 at FF | 335.6 / 69.8 ps at SS, 270.3 / 66.2 at TT, 240.2 / 71.6 at FF |
+| `clk_b` insertion and skew | as above | 223.8 / 52.9 ps at SS, 172.1 / 41.2 at TT, 143.8 / 34.9 at FF | 225.2 / 53.1 ps at SS, 173.1 / 41.4 at TT, 144.6 / 35.0 at FF |
+| static IR drop | 3% per rail | 1.78% (VDD), 1.90% (VSS) | 1.84% (VDD), 1.96% (VSS) |
+| routing rules, GDS DRC, LVS, equivalence, gate-level simulation, crossings | pass | pass | pass |
+| netlist against the RTL (`rtl` check) | every register paired | 7 of 7 | 7 of 7 |
+| banned instances after the kit update, frozen ports and placement | 0, unchanged | not applicable | 0 banned (47 cells swapped to SLVT, nothing added, removed, resized or moved); `frozen` 6 of 6 |
+| SLVT share of cells, clock cells; scan chains | the specification's rules | 6.7% SLVT; 16 SLVT and 10 RVT of 1,207 clock buffers (2.2%), 92 gates in LVT; 24 chains shift | 6.8% SLVT, same clock cells; 24 chains shift |
+| transmit payload, lost bursts (workload run) | at least 62.0 Gb/s, 0 | 63.62 Gb/s, 0 | 63.62 Gb/s, 0 |
+| power and area goals of release 1.2 | 15.9 mW, 54,000 cells | 17.756 mW, 61,631 cells (deferred) | 18.044 mW, 61,631 cells (deferred) |
 
 A close burst that one domain's reset left owed is now kept through a reset
 of the other domain: the transmit unit records the packets open at the far
@@ -47,13 +69,17 @@ drops queue-side closes for channels with no open packet. The four-state
 failure was gate-model pessimism on the transmit FIFO's unwritten rows, whose
 tag the transmit unit now reads only with `rd_valid`.
 
+The power and area work of release 1.2 is deferred. Its two goals in the
+locked limits (standard-cell power at most 15.9 mW, at most 54,000 placed
+cells) stand in the pending list with run f10's figures.
+
 ## Release 1.1.1, RTL dc993ac
 
 Release 1.1.1 mends six faults that port-level tests found in the RTL of
 release 1.1, with a test for each in the testbench, and brings the
 specification, the interface description, the integration notes and the
 queue-manager description in line with the design (record d01). Its layout
-is run f9, with a second routed ECO (record c05). **Both builds read `SIGNOFF OPEN` with only the two deferred goals of release 1.2 open, so neither is signed off.** Every other check of both sign-off runs passes, as do the clock, Vt, scan and floorplan checks of both builds. Four-state reset simulation of both final netlists fails: unknown values reach `tx_data` and `tx_ctrl` while `tx_valid` is high, and `rxfc_xoff`, after reset (see Open).
+is run f9, with a second routed ECO (record c05). **Both builds read `SIGNOFF OPEN` with only the two deferred goals of release 1.2 open, so neither is signed off.** Every other check of both sign-off runs passes, as do the clock, Vt, scan and floorplan checks of both builds. Four-state reset simulation of both final netlists failed: unknown values reached `tx_data` and `tx_ctrl` while `tx_valid` was high, and `rxfc_xoff`, after reset; release 1.1.2 mends the cause (record d02).
 
 | Check | Result | Record |
 |---|---|---|
@@ -89,10 +115,6 @@ commit c458d0e, and the figures below come from run f9 alone.
 | banned instances after the kit update, frozen ports and placement | 0, unchanged | not applicable | 0 banned (48 cells swapped to SLVT, nothing added, removed, resized or moved); `frozen` 6 of 6 |
 | SLVT share of cells, clock cells; scan chains; four-state after reset | the specification's rules | 6.6% SLVT; 77 SLVT and 2 RVT of 1,218 clock buffers (6.5%), 92 gates in LVT; 24 chains shift; four-state passes on the RTL, **fails on the netlist** | 6.7% SLVT, same clock cells; 24 chains shift; four-state **fails** |
 | power and area goals of release 1.2 | 15.9 mW, 54,000 cells | 17.762 mW, 61,926 cells (deferred) | 18.06 mW, 61,926 cells (deferred) |
-
-The power and area work of release 1.2 is deferred. Its two goals in the
-locked limits (standard-cell power at most 15.9 mW, at most 54,000 placed
-cells) stand in the pending list with run f9's figures.
 
 ## Release 1.1, RTL 81570ea
 
@@ -160,8 +182,8 @@ closes after a `clk_a` reset on channels held XOFF, a second close after a
 through a reset of the other domain, and reads the FIFO entry's tag only
 with `rd_valid` (record d02). Each fault has a test in the testbench that
 fails on the RTL before its mend and passes now, at NCH = 32 and at NCH =
-96. Scripts and patches of the release 1.1 layout are
-generic: every one runs on the new layout, so none is left outside the
+96. Scripts and patches of the earlier layouts are
+generic: every one ran again in run f10, so none is left outside the
 build.
 
 The outline was derived from the first synthesis of the RTL freeze (50,701
@@ -191,20 +213,28 @@ Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
 `make signoff` of the release flow, and the ECO's slew step inside `make eco`
 (one driver swapped in run k03).
 
-Closed for release 1.1.2 (record d02), on the RTL only:
+Closed for release 1.1.2 (records d02 and s11):
 
 - a close owed after one domain's reset is sent once, also when the other
   domain is reset before it leaves the pins, with three tests that fail on
   dc993ac and pass now at NCH = 32 and 96;
 - the cause of the four-state failure of release 1.1.1's netlists, mended
-  in the transmit unit and passing on run f10's synthesised netlist;
+  in the transmit unit; four-state passes on run f10's synthesised netlist
+  and on both final netlists;
 - the mutant that the new RTL adds to the draw survives no longer: the test
   `start_held_b` catches it;
 - the specification's Errors section no longer claims an exception for a
   remap cut before the first data word, and the interface's Transfers
   section gives the bound from which APB accesses are served again after a
   `clk_a` reset (8 `pclk` and 4 `clk_a` cycles, 84 ns at 100 MHz), derived
-  from the reset synchroniser, the three low readings and the handshake.
+  from the reset synchroniser, the three low readings and the handshake;
+- the layout of RTL e938534 (run f10, record s11): one `make signoff` from
+  synthesis in a fresh clone, through the kit-update ECO, both sign-off runs
+  (only the deferred goals open), every own check and both builds' views;
+  setup, hold in both modes, slew, IR drop and the clock limits are met in
+  both builds;
+- the second routed ECO routes again the nets of pins on which detailed
+  routing found no access point (commit 94731df).
 
 Closed for release 1.1.1 (records d01 and m03):
 
@@ -253,27 +283,20 @@ Closed for release 1.1, from runs f6 and f7 and the records named:
 
 Open:
 
-- the layout of RTL e938534: run f10 (`make signoff` in a fresh clone of
-  commit 1c3d113) had not finished when this README was written, so the
-  new RTL has no routed database, sign-off run, own checks on its netlists
-  or views, and is not signed off. Run f10 is also the fresh-checkout
-  `make signoff` from synthesis to sign-off that run f9 was not: run f9 kept
-  run f8's stages up to detailed routing, and its second routed ECO took its
-  first session's database from an earlier try (record s10).
-- four-state reset simulation failed on run f9's netlists (RTL dc993ac). The
-  cause, gate-model pessimism on the FIFO's unwritten rows, is mended in
-  e938534, and run f10's synthesised netlist passes (record d02). Its final
-  netlists are not yet simulated.
 - the power and area goals of release 1.2 are deferred (pending list).
-- thin margins in run f9: hold at FF is +6.0 ps (frozen) and +2.7 ps (ECO),
-  setup at SS +6.1 ps in the ECO build, and the ECO build's worst signal
-  slew is 308.6 ps at SS against 320 ps.
-- the clock trunk buffer and one leaf buffer were legalised back into the
-  row under the banks, whose VSS rail has no via to M5 (record c05); IR drop
-  passes at 1.80%, but the rail itself is left as the grid builds it.
+- thin margins in run f10: hold at FF is +4.5 ps (frozen) and +4.2 ps (ECO),
+  setup at SS +5.4 ps in the ECO build, and the ECO build's worst signal
+  slew is 314.0 ps at SS against 320 ps.
+- the second routed ECO's retry inside one session: in run f10 the second
+  try's detailed routing ended with 26 violations that no pass removed; the
+  timing ECO's routing in the next session cleared them, and sign-off reads
+  no violation, but the stage itself does not check the router's count
+  (record s11). After that routing, 32 of the 69 clock nets that the stage
+  printed still had more than 10 um below M5.
+- the row under the banks, whose VSS rail has no via to M5 (record c05), is
+  left as the grid builds it; IR drop passes at 1.96% in the ECO build.
 - run f4 (commit bbf6346) stopped in detailed routing; its logs were on a
-  machine that has since been replaced, so the cause cannot be examined. No
-  stage of runs f6 and f7 stopped.
+  machine that has since been replaced, so the cause cannot be examined.
 
 The pending list gives each open item's figure and cause.
 
@@ -314,7 +337,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written. On commit c080941 it passed in 2,029 s at the lowest CPU priority while run f8's detailed routing ran beside it. On commit 8c504f5 it passed in 2,382 s at the lowest CPU priority beside run f9's sign-off runs, and on commit c28e334 in 1,706 s. On commits f75aa60 and a6bd459 it passed in 2,002 s and 2,092 s at the lowest CPU priority beside run f10's tree, global and detailed routing stages.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written. On commit c080941 it passed in 2,029 s at the lowest CPU priority while run f8's detailed routing ran beside it. On commit 8c504f5 it passed in 2,382 s at the lowest CPU priority beside run f9's sign-off runs, and on commit c28e334 in 1,706 s. On commits f75aa60 and a6bd459 it passed in 2,002 s and 2,092 s at the lowest CPU priority beside run f10's tree, global and detailed routing stages. On commit 94731df it passed in 1,874 s at the lowest CPU priority beside run f10's second routed ECO.
 
 ## Documents
 
