@@ -337,7 +337,7 @@ global placement and its constraint and floorplan checks, then the bad inputs
 of the flow checks and of the kit update, and `signoff run --early` on the
 placed database. Clean-clone CI runs with an empty HOME took 18 minutes on commit 1163862,
 while run f2's detailed routing shared the machine, and 19 minutes (1,113 s)
-on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written. On commit c080941 it passed in 2,029 s at the lowest CPU priority while run f8's detailed routing ran beside it. On commit 8c504f5 it passed in 2,382 s at the lowest CPU priority beside run f9's sign-off runs, and on commit c28e334 in 1,706 s. On commits f75aa60 and a6bd459 it passed in 2,002 s and 2,092 s at the lowest CPU priority beside run f10's tree, global and detailed routing stages. On commit 94731df it passed in 1,874 s at the lowest CPU priority beside run f10's second routed ECO.
+on commit 7c46a86 with the machine otherwise idle, and 898 s on commit 5969086 while run f5's sign-off checks ran beside it. On commit 8dbef81 it passed in 20 min 32 s at the lowest CPU priority while run f7's detailed routing ran beside it, and on commit a728a8c in 18 min 38 s while run f7's views were written. On commit c080941 it passed in 2,029 s at the lowest CPU priority while run f8's detailed routing ran beside it. On commit 8c504f5 it passed in 2,382 s at the lowest CPU priority beside run f9's sign-off runs, and on commit c28e334 in 1,706 s. On commits f75aa60 and a6bd459 it passed in 2,002 s and 2,092 s at the lowest CPU priority beside run f10's tree, global and detailed routing stages. On commit 94731df it passed in 1,874 s at the lowest CPU priority beside run f10's second routed ECO. On commit 581e76c, with run f10 finished, it passed in 1,814 s.
 
 ## Documents
 
