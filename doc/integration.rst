@@ -31,10 +31,13 @@ Clocks and resets
 
 The chip balances each PCS neighbour's clock against the block's insertion
 delay. The three resets are active low and may be asserted and released at any
-time, ``presetn`` with the minimum width that the interface description gives,
-but each clock must run while its reset is asserted, because the block
-samples them. A reset of one domain alone is allowed in traffic. The
-interface description lists what each one does at the ports.
+time, except that the first resets of ``clk_a`` and ``clk_b`` after power-up
+must be at once in the sense of the specification (Reset of one domain
+alone), which clears the record of packets open at the far end. ``presetn``
+has the minimum width that the interface description gives, and each clock
+must run while its reset is asserted, because the block samples them. A reset
+of one domain alone is allowed in traffic. The interface description lists
+what each one does at the ports.
 
 Port budgets
 ------------

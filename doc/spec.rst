@@ -514,7 +514,13 @@ The transmit unit records which channels have a packet open at the far end
 from the control words that have left the pins, and keeps that record through
 a ``clk_b`` reset alone. When both domains are in reset at once, the record is
 cleared and no close burst is sent after the resets. The far end must then
-end every open packet when ``tx_valid`` falls.
+end every open packet when ``tx_valid`` falls. Resets of the two domains count
+as at once when their pins overlap by more than 6 ns, and as apart when one
+pin rises more than 6 ns before the other falls; in between, either. Two
+``clk_a`` cycles in the reset synchroniser, the ``clk_b`` cycle in which the
+``clk_b`` reset samples the ``clk_a`` reset status, the 0.94 ns bound on the
+``rst_a_n`` pin and on that status, and the skew of both clocks add up to 5.2
+ns at the worst phase.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +543,7 @@ burst on a channel that still owes its close waits for that close, and the
 FIFO behind it waits too. A close burst from the queue side is sent only on a
 channel whose packet is open on the transmit link, and is dropped otherwise.
 A close owed after one reset is therefore sent once, also when the other
-domain is reset before it has left the pins.
+domain is reset before it has left the pins, if the two resets are apart.
 
 The transmit FIFO counts a slice as read only once it has left the pins
 whole, the last slice of a burst with the control word that carries its

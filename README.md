@@ -20,7 +20,10 @@ south edge, and the logic filling the band under the banks and both ends.
 
 Release 1.1.2 mends one more fault of the reset handling and the cause of
 the four-state failure of release 1.1.1's netlists, and corrects two points
-of the documents (record d02). Its layout is run f10 (record s11).
+of the documents (record d02). Its layout is run f10 (record s11). The
+documents now also bound when resets of the two domains count as at once,
+and require the first resets after power-up to be at once; the RTL and run
+f10 are unchanged by that.
 **Both builds read `SIGNOFF OPEN` with only the two deferred goals of
 release 1.2 open, so neither is signed off.** Every other check of both
 sign-off runs passes, as do the clock, Vt, scan, four-state and floorplan
@@ -216,8 +219,8 @@ Closed in run f5: clock slew at TT (gated leaf clusters, record c03),
 Closed for release 1.1.2 (records d02 and s11):
 
 - a close owed after one domain's reset is sent once, also when the other
-  domain is reset before it leaves the pins, with three tests that fail on
-  dc993ac and pass now at NCH = 32 and 96;
+  domain is reset before it leaves the pins and the two resets are apart,
+  with three tests that fail on dc993ac and pass now at NCH = 32 and 96;
 - the cause of the four-state failure of release 1.1.1's netlists, mended
   in the transmit unit; four-state passes on run f10's synthesised netlist
   and on both final netlists;
@@ -234,7 +237,14 @@ Closed for release 1.1.2 (records d02 and s11):
   setup, hold in both modes, slew, IR drop and the clock limits are met in
   both builds;
 - the second routed ECO routes again the nets of pins on which detailed
-  routing found no access point (commit 94731df).
+  routing found no access point (commit 94731df);
+- the specification's Reset of one domain alone bounds when resets of the
+  two domains count as at once (pins overlapping by more than 6 ns) and as
+  apart (one pin rising more than 6 ns before the other falls), from the
+  synchronisers at their worst phase, and the integration notes require the
+  first resets of `clk_a` and `clk_b` after power-up to be at once, which
+  clears the record of packets open at the far end. This changes the
+  documents only: the RTL, the tests and run f10 stand.
 
 Closed for release 1.1.1 (records d01 and m03):
 
